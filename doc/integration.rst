@@ -2,7 +2,7 @@ Turmerica-BF integration notes
 ==============================
 
 Turmerica-BF is delivered as one hardened block, ``turmerica_bf``, that holds its four filter
-partitions and all 18 SRAMs. The chip sees a rectangle of 3,144.96 x 2,097.90 um with signal pins
+partitions and all 18 SRAMs. The chip sees a rectangle of 3,195.36 x 2,131.92 um with signal pins
 on the west and south edges and supply taps on the north edge. This page says what the chip must
 provide around it. The ports and registers are specified in the Turmerica-BF interface
 specification, and the floorplan and its derivation in the Turmerica-BF design plan.

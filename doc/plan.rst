@@ -429,16 +429,18 @@ Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
 Top
 ~~~
 
-The top is 3,144.96 x 2,097.90 um (3:2), sized from the measured area of its cells as the
+The top is 3,195.36 x 2,131.92 um (3:2), sized from the measured area of its cells as the
 derivation below explains. The four partitions sit flush in the corners and the top logic fills
-the cross between them: a horizontal band 525 um high between the two rows and a vertical spine
-310 um wide between the columns, from the north edge to the south edge. No plain channel is left
+the cross between them: a horizontal band 559 um high between the two rows and a vertical spine
+360 um wide between the columns, from the north edge to the south edge. No plain channel is left
 anywhere (the widest gap is the 9.6 um between each map macro and its partition row).
 
 The cross was first sized for 50% utilization (3,044.16 x 2,029.86 um). Repair, the clock tree
 and hold buffers took it to 58%, and global routing overflowed in the strips beside the
-keep-out and in the southern spine, so it is now sized for 42% of the cells' area after scan
-replacement (663,849 um2).
+keep-out and in the southern spine. Sized for 42% (3,144.96 x 2,097.90 um), the placed cross
+still stood at 50 to 64% by region and global routing overflowed where the western partitions'
+pin corners meet the spine, so it is now sized for 34% of the cells' area after scan
+replacement (663,849 um2), which the placed design fills to about 52%.
 
 .. list-table::
    :header-rows: 1
@@ -447,19 +449,19 @@ replacement (663,849 um2).
      - Lower-left corner (um)
      - Orientation
    * - ``u_fir0``
-     - (0, 1,311.66), north-west
+     - (0, 1,345.68), north-west
      - R0
    * - ``u_fir1``
-     - (1,727.52, 1,311.66), north-east
+     - (1,777.92, 1,345.68), north-east
      - MY
    * - ``u_fir2``
      - (0, 0), south-west
      - MX
    * - ``u_fir3``
-     - (1,727.52, 0), south-east
+     - (1,777.92, 0), south-east
      - R180
    * - keep-out
-     - (589.68, 903.42) to (1,496.88, 1,194.48)
+     - (690.48, 888.30) to (1,446.48, 1,247.40)
      -
    * - ``u_map0``
      - east end of the band, against ``u_fir1``
@@ -472,11 +474,13 @@ The orientations put the signal pins of all four partitions at their inner corne
 face the band within about 200 um of the spine. ``u_fir0`` and ``u_fir2`` have theirs above and
 below the east end of the keep-out, and ``u_fir1`` and ``u_fir3`` just east of the spine.
 
-The keep-out for the temperature sensor and process monitor is 907 x 291 um (4% of the outline),
+The keep-out for the temperature sensor and process monitor is 756 x 359 um (4% of the outline),
 centred a third of the way in from the west edge and in the middle of the band. It holds no cells
-and no wiring below TopMetal2. The 117 um strips of band above and below it carry the signals that
-pass it, with their repeaters and pipeline registers. Its east edge reaches 79 um into the spine
-column, so the centre of the cross lies about 76 um east of it.
+and no wiring below TopMetal2. The 100 um strips of band above and below it carry the signals that
+pass it, with their repeaters and pipeline registers. Its east edge reaches 29 um into the spine
+column. At 907 um wide it reached 79 um into it, and global routing overflowed over the western
+partitions' pin corners, which lie under its east end; the narrower box gives back 50 um of the
+spine's column.
 
 .. list-table:: Regions of top logic
    :header-rows: 1
@@ -495,8 +499,9 @@ column, so the centre of the cross lies about 76 um east of it.
    * - spine, north arm
      - the 16 envelope filters, next to the gather
    * - spine, south arm
-     - AXI slave, address decode, control and status registers, BIST control, test control, bus
-       clock gate, behind the south-edge pins
+     - AXI slave, address decode, BIST control, test control and bus clock gate behind the
+       south-edge pins; the control and status registers at the arm's band end, next to the
+       partitions' coefficient ports and the tables' write bus
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -515,8 +520,8 @@ column, so the centre of the cross lies about 76 um east of it.
      - north
      - spread along the edge
 
-Because the partitions are flush in the corners, the west pins can only use the 525 um of the band
-and the south pins only the 310 um of the spine. The south edge is the dense one (148 pins on
+Because the partitions are flush in the corners, the west pins can only use the 559 um of the band
+and the south pins only the 360 um of the spine. The south edge is the dense one (148 pins on
 Metal2 and Metal4, about 4 um of edge a pin on each layer).
 
 Signals use Metal1 to Metal5, and power uses Metal5, TopMetal1 and TopMetal2.

@@ -108,6 +108,24 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - not run
      - 
      - turmerica_bf_routing
+   * - ``turmerica_bf``, 34%, narrower keep-out, registers at the band, routability-driven placement
+     - global route
+     - -0.724 (routed, before repair); -0.256 after repair
+     - -9.6; -0.44 after repair
+     - -0.977 (fast, flow); +0.015 with the fast corner alone
+     - 2,770
+     - not run
+     - 52% placed
+     - turmerica_bf_routing
+   * - ``turmerica_bf``, 34%, cells kept out of the strips beside the western pin corners
+     - global route, stopped in repair
+     - -2.679 (routed, before repair)
+     - -39.9
+     - -1.057 (fast, flow)
+     - 8,069
+     - not run
+     - 
+     - turmerica_bf_routing
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

@@ -38,6 +38,18 @@ router's final congestion report.
      - 0.4 / 0.3 / 0.1
      - 2,136 after 5 iterations
      - -2.982 ns before repair
+   * - sized for 34%
+     - 34%, 3,195.36 x 2,131.92 um
+     - 24 cuts
+     - 0.4 / 0.3 / 0.1
+     - 2,770 after 5 iterations
+     - -0.724 ns before repair, -0.256 ns after
+   * - pin escapes
+     - 34%
+     - 24 cuts
+     - 0.4 / 0.3 / 0.1
+     - 8,069 after 5 iterations
+     - -2.679 ns before repair
 
 In the 50% probe 63% of the overflow lay over the partitions, where the guards stopped 2 um
 inside the edge and left the pins' routing cells without capacity, and 27% over the keep-out,
@@ -71,3 +83,38 @@ first pass with 30,657 violations after 20 minutes and its second with 14,950. I
 converged when this record was written, and its database is not kept. After repair at global
 routing the flow read setup -0.244 ns at slow (core-to-bus paths, read with the fast corner's bus
 clock latency) and hold -0.964 ns at fast, which detailed routing does not repair.
+
+Sized for 34%
+-------------
+
+The next floorplan took every change that the 42% run pointed to at once: the cross sized for 34%
+(spine 360.48 um, band 559.44 um), the keep-out ten TopMetal1 pitches wide (756.00 x 359.10 um at
+(690.48, 888.30), centre 33.4% of the width in, east end 29 um into the spine's column), the
+control and status registers fenced at the band's end of the southern spine, a target density of
+0.50 and a routability-driven free pass. The placed cross stood at about 52% (773,247 um2 of
+cells after the placer's repair). Setup improved to -0.724 ns before repair and -0.256 ns after
+it, but the overflow did not fall (2,770). It now lies in one column, x = 1,250 to 1,460 um, from
+inside ``u_fir2``'s guard to inside ``u_fir0``'s: the western partitions' pin corners and the
+strips between them and the keep-out's east end. The partitions on the east side, whose pin
+corners have no keep-out beside them, have none.
+
+A count of the nets' pin boxes on the global-routed database shows why. A vertical cut at
+x = 1,000 um, through both strips, is crossed by 477 nets, which use about two thirds of the
+strips' horizontal tracks before any local wiring. A horizontal cut at y = 1,000 um over
+x = 1,235 to 1,446 um, where the keep-out is, is spanned by 231 nets, mostly the 32 leaf clocks
+and enables of the mode weight table and the partitions' coefficient read data, whose pins lie
+both above and below the keep-out; all of them have to go round its east end through the spine's
+column, which the pin corners share.
+
+The flow's fast-corner hold of -0.977 ns is on ``bus_clk`` (``u_axi``). With the fast corner alone
+loaded the same database reads +0.015 ns: in a session with both corners the divided clock takes
+the slow corner's latency up to its divider, which the multi-corner repair does not undo.
+
+Pin escapes
+-----------
+
+The same floorplan with hard placement blockages over the two strips between the western pin
+corners and the keep-out's east end (211 x 100 um each), so that the pins would get the strips'
+whole capacity. The displaced cells went into the spine's column beside them, the global route's
+wirelength rose from 4.21 to 4.99 m and its overflow to 8,069, in the same column. The blockages
+were dropped and the run was stopped during repair.

@@ -81,10 +81,12 @@ top-grt: top-cts
 	  $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/global_route.tcl flow/turmerica_bf/before_route.tcl -- \
 	  $(TOP_OPENROAD) flow/scripts/global_route.tcl
 
+# The top's detailed routing had 14,950 violations left after its second pass on a congested
+# global route, so it stops after 24 passes and the rest is judged and repaired on the database.
 top-route: top-grt
 	@$(TOP_STAGE) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/logs/5_2_route.log \
 	  $(TOP_BUILD)/5_1_grt.odb $(TOP_COMMON) flow/scripts/detail_route.tcl -- \
-	  $(TOP_OPENROAD) flow/scripts/detail_route.tcl
+	  env ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/detail_route.tcl
 
 top-final: top-route
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \

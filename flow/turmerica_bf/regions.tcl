@@ -58,6 +58,16 @@ set height [expr {[members_area $members] / $fence_density / ($spine_x2 - $spine
 set y2 [expr {min($band_y1, $margin_y + int(ceil($height / $row_y)) * $row_y)}]
 dict set fences control [list [list $spine_x1 $margin_y $spine_x2 $y2] $members]
 
+# Control and status registers, at the band's end of the southern spine: they drive the
+# partitions' coefficient ports, the tables' write bus and the engine's configuration, all of
+# which lie in the band or beyond it, and reach the AXI slave over one narrow bus. Placed with
+# the AXI slave at the south edge, the coefficient read data of the northern partitions crossed
+# the whole band beside the keep-out.
+set members [fence_members $block $register_units]
+set height [expr {[members_area $members] / $fence_density / ($spine_x2 - $spine_x1)}]
+set y1 [expr {max($y2, $band_y1 - int(ceil($height / $row_y)) * $row_y)}]
+dict set fences registers [list [list $spine_x1 $y1 $spine_x2 $band_y1] $members]
+
 # Envelope filters, in the north arm of the spine next to the gather
 set members [fence_members $block $envelope_units]
 set height [expr {[members_area $members] / $fence_density / ($spine_x2 - $spine_x1)}]

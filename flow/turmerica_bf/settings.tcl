@@ -36,9 +36,11 @@ set mode_sdc_files [dict create \
 
 # Floorplan
 # Repair, the tree and hold buffers took the cross from 52% at the floorplan to 58% placed, and
-# global routing overflowed beside the keep-out and in the southern spine, so the cross is sized
-# for 42%.
-set utilization 0.42
+# global routing overflowed beside the keep-out and in the southern spine, so the cross was sized
+# for 42%. At 42% the placed cross still stood at 50 to 64% by region, and global routing left
+# 2,136 overflowing cells where the partitions' pin corners meet the spine beside the keep-out,
+# so the cross is sized for 34%: the spine widens by about a third and the band by a seventh.
+set utilization 0.34
 set aspect_ratio 1.5
 set spine_min_width 200.0
 set core_margin_x 4.8
@@ -50,13 +52,16 @@ set track_pitch_y 0.42
 set tie_separation 5
 set signal_layers Metal2-Metal5
 set keepout_fraction 0.04
-set keepout_width 900.0
+# Ten TopMetal1 pitches wide: at twelve, the keep-out's east end reached 79 um into the spine's
+# column, over the northern and southern partitions' pin corners.
+set keepout_width 756.0
 set macro_edge_gap 9.6
 set macro_halo_x 2.4
 set macro_halo_y 3.78
 set fence_density 0.6
 set acquisition_units {u_fifo.* u_engine.u_pairing.* u_engine.u_gain_table.* u_engine.u_crossbar.u_gain.*}
-set control_units {u_axi.* u_regs.* u_reset.* u_bus_clock.*}
+set control_units {u_axi.* u_reset.* u_bus_clock.*}
+set register_units {u_regs.*}
 set envelope_units {u_engine.u_envelope.*}
 set map_units {u_engine.u_map.* u_engine.u_bist.* u_engine.u_map0.* u_engine.u_map1.*}
 set west_pin_layer Metal3
@@ -99,11 +104,13 @@ set clock_gate_master sg13g2_slgcp_1
 set synchronizer_first_stages {*_sync.stage* *_reset.stage[[]0[]]*}
 
 # Placement
-set place_density 0.60
+# The cross is filled evenly to about the utilization after repair, so the target density only
+# leaves the placer some slack; the free pass is routability driven as well.
+set place_density 0.50
 # The fenced pass runs without timing, because the resizer's buffering inside it stops on fenced
 # nets (RSZ-2008). The free pass that follows is timing driven.
 set global_place_options {}
-set free_place_options {-timing_driven}
+set free_place_options {-timing_driven -routability_driven}
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.1
