@@ -126,6 +126,33 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - not run
      - 
      - turmerica_bf_routing
+   * - ``turmerica_bf``, 34%, detailed routing of the 2,770-overflow route
+     - detailed route, stopped after 6 of 24 passes
+     - 
+     - 
+     - 
+     - 2,770
+     - 2,488 (2,312 shorts)
+     - 
+     - turmerica_bf_routing
+   * - ``turmerica_bf``, 34%, weight tables held east of the keep-out
+     - global route
+     - -0.659 (routed, before repair); -0.132 after repair
+     - -13.6; -1.6 after repair
+     - -1.454 (fast, flow); -0.031 with the fast corner alone
+     - 867
+     - not run
+     - 
+     - turmerica_bf_routing
+   * - ``turmerica_bf``, 34%, weight tables held, 40 overflow iterations
+     - global route
+     - -1.711 (routed, before repair); -0.209 after repair
+     - -78.2; -1.2 after repair
+     - -1.188 (fast, flow)
+     - 0
+     - 
+     - 
+     - turmerica_bf_routing
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

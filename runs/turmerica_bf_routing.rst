@@ -50,6 +50,18 @@ router's final congestion report.
      - 0.4 / 0.3 / 0.1
      - 8,069 after 5 iterations
      - -2.679 ns before repair
+   * - weight tables held
+     - 34%
+     - 24 cuts
+     - 0.4 / 0.3 / 0.1
+     - 867 after 5 iterations
+     - -0.659 ns before repair, -0.132 ns after
+   * - weight tables held, 40 iterations
+     - 34%
+     - 24 cuts
+     - 0.4 / 0.3 / 0.1
+     - 0 after 14 iterations
+     - -1.711 ns before repair, -0.209 ns after
 
 In the 50% probe 63% of the overflow lay over the partitions, where the guards stopped 2 um
 inside the edge and left the pins' routing cells without capacity, and 27% over the keep-out,
@@ -118,3 +130,39 @@ corners and the keep-out's east end (211 x 100 um each), so that the pins would 
 whole capacity. The displaced cells went into the spine's column beside them, the global route's
 wirelength rose from 4.21 to 4.99 m and its overflow to 8,069, in the same column. The blockages
 were dropped and the run was stopped during repair.
+
+Detailed routing on the 34% global route
+----------------------------------------
+
+Started on the 2,770-overflow route with the pass bound of 24. The violations fell from 28,746
+after the first pass to 12,063, 11,246, 3,130, 2,587 and 2,488 after the sixth, while a pass took
+from 7 to 13 minutes and used fewer and fewer threads. Of the 2,488, 2,312 were shorts, most of
+them with the partitions' obstructions in the western pin corners (x = 1,300 to 1,500 um), where
+the global route had used cells of no capacity. At that rate the bound would have been reached
+after about three more hours with the shorts left, so the route was stopped and the placement
+changed instead.
+
+Weight tables held
+------------------
+
+A count of the nets that cross a vertical cut at x = 1,000 um, through both strips, named their
+owners: 88 of the 477 nets touched the sector weight table, 83 the mode weight table and 100 more
+their clock buffers. The placer had spread both 32-entry tables over the strips beside the
+keep-out (277 of the sector table's 544 instances and 153 of the mode table's), far from their
+readers: every MAC of the crossbar reads the mode weights, and the recombination the sector
+weights. Each table now has a fence in the band just east of the spine's column, half the band
+high (the mode weights in the south half next to the MACs, the sector weights in the north half
+towards the recombination), and its 544 instances are held fixed through the free placement pass.
+
+The overflow fell from 2,770 to 867 and left the pin corners: 784 of the 867 are 16 nets laid
+straight across the keep-out between cells of the crossbar's datapath in the two strips
+(x = 1,050 to 1,170 um), which the router did not send round the keep-out within its five
+overflow iterations. Setup at slow came to -0.659 ns before repair and -0.132 ns after it. The
+flow's fast hold (-1.454 ns, on ``bus_clk``) reads -0.031 ns with the fast corner alone and
+placement parasitics.
+
+With up to 40 overflow iterations the same placement routed without overflow after 14 of them,
+the 16 nets going round the keep-out's east end. Their length took setup at slow to -1.711 ns
+before repair; repair buffered them and left -0.209 ns, on a path from the core clock's reset
+sequencer to the AXI slave on ``bus_clk``, timed with the fast corner's bus clock latency as in
+the earlier runs. The incremental routes after repair ended without congestion too.

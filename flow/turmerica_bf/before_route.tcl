@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
 puts "$diode_count diodes at the partition boundary"
 
 # Overflow iterations
-# The top's residue of overflow stayed after 100 iterations of 40 s each, so global routing stops
-# after a few and detailed routing clears the rest.
-set congestion_iterations 5
+# On the earlier floorplans the top's overflow stayed after 100 iterations of 40 s each. With the
+# weight tables held east of the keep-out, five iterations left 867 overflowing cells, 784 of them
+# on 16 nets laid straight across the keep-out between the strips, which detailed routing cannot
+# take: more iterations make the router's history cost send them round its east end.
+set congestion_iterations 40

@@ -13,7 +13,15 @@ global_placement -density $place_density {*}$global_place_options
 # carry every buffer that lands in a fence out of it. A second pass that starts from the fenced
 # result then clears the cells off the partitions. The keep-out's placement blockage joins only
 # now, because the placer counts a blockage into the area of every fence (GPL-0301).
+# The members of the held fences stay where the fenced pass put them.
+set held {}
 foreach group [[ord::get_db_block] getGroups] {
+  if {[$group getName] in $held_fences} {
+    foreach inst [$group getInsts] {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   odb::dbGroup_destroy $group
 }
 foreach region [[ord::get_db_block] getRegions] {
@@ -22,6 +30,10 @@ foreach region [[ord::get_db_block] getRegions] {
 set keepout [[lindex [[ord::get_db_block] getObstructions] 0] getBBox]
 odb::dbBlockage_create [ord::get_db_block] [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]
 global_placement -skip_initial_place -density $place_density {*}$free_place_options
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "[llength $held] instances of the held fences kept their place"
 global_connect
 
 save_stage 3_1_global_place.odb

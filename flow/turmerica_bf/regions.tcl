@@ -83,6 +83,17 @@ set height [expr {min($north_y - $channel_y1, int(ceil($height / $row_y)) * $row
 set y1 [expr {($channel_y1 + $north_y - $height) / 2}]
 dict set fences map [list [list $sram_x $y1 $map_x2 [expr {$y1 + $height}]] $members]
 
+# Weight tables, in the band just east of the spine's column: the mode weights, which every MAC
+# of the crossbar reads, in its southern half next to the MACs, and the sector weights, which the
+# recombination reads, in its northern half. Each takes half the band's height.
+set half_band [expr {(($band_y2 - $band_y1) / 2 / $row_y) * $row_y}]
+set members [fence_members $block $mode_weight_units]
+set width [expr {int(ceil([members_area $members] / $fence_density / $half_band / $site_x)) * $site_x}]
+dict set fences mode_weight [list [list $spine_x2 $band_y1 [expr {$spine_x2 + $width}] [expr {$band_y1 + $half_band}]] $members]
+set members [fence_members $block $sector_weight_units]
+set width [expr {int(ceil([members_area $members] / $fence_density / $half_band / $site_x)) * $site_x}]
+dict set fences sector_weight [list [list $spine_x2 [expr {$band_y2 - $half_band}] [expr {$spine_x2 + $width}] $band_y2] $members]
+
 # Fences
 dict for {name fence} $fences {
   lassign $fence box members

@@ -64,6 +64,13 @@ set control_units {u_axi.* u_reset.* u_bus_clock.*}
 set register_units {u_regs.*}
 set envelope_units {u_engine.u_envelope.*}
 set map_units {u_engine.u_map.* u_engine.u_bist.* u_engine.u_map0.* u_engine.u_map1.*}
+# The two weight tables, each 32 entries of 16 bits behind one clock gate an entry, sit beside
+# their readers east of the spine's column and keep their place through the free pass. Left free,
+# the placer spread them over the strips beside the keep-out, and their leaf clocks, enables and
+# read buses then took most of the strips' tracks and crossed the keep-out's east end.
+set mode_weight_units {u_engine.u_mode_weight_table.*}
+set sector_weight_units {u_engine.u_sector_weight_table.*}
+set held_fences {mode_weight sector_weight}
 set west_pin_layer Metal3
 set south_pin_layer Metal2
 set pin_pitch 0.96
