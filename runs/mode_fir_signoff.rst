@@ -26,6 +26,14 @@ that. An ECO that resizes the reset tree on the routed database is the fix and h
 The first sign-off of the earlier layout of the same flow passed recovery, so the margin is
 thin in either layout.
 
+With the recovery miss listed, the same run was repeated on the same layout
+(``signoff run signoff/mode_fir.toml --record -j 3``, 64 minutes, DRC 3,406 s). It gave the same
+figures and ends open, which the top's ``levels`` check reads:
+
+::
+
+  SIGNOFF OPEN mode_fir (not signed off): 26 passed; open: mutants, slack
+
 ``mutants`` stays open at 25 of 30 (85% needed) with the survivors named in signoff/pending.
 Everything else passed, among it equivalence with the synthesised netlist and with the RTL (the
 stitched scan ports are listed under ``[[inserted]]``), gate-level simulation of all twelve runs

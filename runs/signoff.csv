@@ -14,3 +14,19 @@ mode_fir,setup_slack_ns,-0.1211
 mode_fir,synth_cells,19795
 mode_fir,timed_endpoints,17883
 mode_fir,wire_length_um,1.11631e+06
+turmerica_bf,bench_instant_cycles,256
+turmerica_bf,bench_shot_end_ns,1.68213e+06
+turmerica_bf,bench_shot_start_ns,656310
+turmerica_bf,cell_area_um2,827022
+turmerica_bf,core_area_um2,6.67136e+06
+turmerica_bf,die_area_um2,6.81225e+06
+turmerica_bf,excepted_endpoints,2414
+turmerica_bf,exceptions,26
+turmerica_bf,hold_slack_ns,-2.26803
+turmerica_bf,max_delays_ns,7.5
+turmerica_bf,period_ns,7.518
+turmerica_bf,power_mw,171.296
+turmerica_bf,setup_slack_ns,-1.88726
+turmerica_bf,synth_cells,43636
+turmerica_bf,timed_endpoints,60293
+turmerica_bf,wire_length_um,3.2576e+06

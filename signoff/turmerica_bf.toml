@@ -24,6 +24,51 @@ lef = "$fir_views/mode_fir.lef"
 gds = "$fir_views/6_final.gds"
 lib = { slow = "$fir_views/mode_fir_slow.lib", typical = "$fir_views/mode_fir_typ.lib", fast = "$fir_views/mode_fir_fast.lib" }
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface specification's AXI section states, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a field in bits 23:20 or 31:30 (the register map leaves them reserved), so those write data bits are not stored"
+
+# Clock domain crossings: the acquisition FIFO between clk_acq and clk_core, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[2]", "u_fifo.rd_running"]
+reason = "the FIFO's Gray-coded pointers, each bit into a two-stage synchroniser of the other clock (synthesis shares the read pointer's top bit, rd_count[2], with the Gray code's top bit), and rd_running, which tells the write side that the read side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "the FIFO's four words are read in the core clock's domain only where the synchronised write pointer shows them written, through a select from the core clock's own read pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_seq.u_sync.stage"]
+reason = "the core reset is asserted asynchronously and released through the core reset sequencer's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bus_n"]
+to = ["u_reset.u_bus_seq.u_sync.stage"]
+reason = "the bus reset is asserted asynchronously and released through the bus reset sequencer's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_acq_n"]
+to = ["u_fifo.u_wr_reset.stage"]
+reason = "the acquisition reset is asserted asynchronously and released through the FIFO write side's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo.u_wr_reset.stage[1]", "u_reset.u_core_seq.rst_n_q"]
+reason = "each FIFO side is held in reset while the other one is: the core side's reset enters the write side's reset synchroniser, and the write side's reset the read side's"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,7 +7,7 @@ into a 256-bin by 16-sector wall-loss map that a host reads over AXI4-Lite. The 
 `turmerica_bf` holds four copies of the hardened partition `mode_fir` (four modes each, six MAC
 lanes, four 256x48 SRAMs) and two 256x64 map SRAMs, 18 macros in all.
 
-![Top level after placement (3,144.96 x 2,097.90 um): the four partition outlines in the corners, the top's cells in the cross between them, the keep-out in the band west of the centre, the map macros at the east end of the band](runs/turmerica_bf_place.png)
+![Top level after placement (3,195.36 x 2,131.92 um): the four partition outlines in the corners, the top's cells in the cross between them, the keep-out in the band west of the centre, the two weight tables in their fences east of the spine, the map macros at the east end of the band](runs/turmerica_bf_place.png)
 
 The documents are in `doc/`: the interface specification (`doc/interface.rst`, ports, registers
 and every rule the testbench checks), the design plan (`doc/plan.rst`), the design review table
@@ -16,20 +16,23 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The partition `mode_fir` is routed, and its whole `signoff
-run` ends in SIGNOFF FAIL on one timing item, now listed as open: recovery at the slow corner
-misses by 0.121 ns on `rst_core_n` (26 groups pass, `mutants` is open). The top is placed and its
-clock tree built on the resized floorplan, but its routing is not finished, so the
-top has no final database, no GDS and no sign-off run yet. The RTL is frozen at the tag
-`rtl-freeze`.
+The design is **not signed off**. Both levels are routed and have a GDS from the committed flow.
+The partition `mode_fir` ends its whole `signoff run` in SIGNOFF OPEN: 26 groups pass, and the
+recovery miss on `rst_core_n` (0.121 ns at slow) and the mutant score are listed as open. The top
+`turmerica_bf` routed with 0 detailed-routing violations on a global route without overflow, and
+its `signoff run` of every group but DRC ends in SIGNOFF FAIL: 22 groups pass (LVS, equivalence
+with the synthesised netlist and the RTL, gate-level runs, routing, grid, IR and the rest), and
+setup, hold, electrical limits, clock slew and one antenna miss, each now listed in
+signoff/pending; `structure` and `crossings` failed for want of entries, which now stand and pass
+on their own run. The top's DRC has not been run. The RTL is frozen at the tag `rtl-freeze`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | instants, back to back | 256 cycles each | 256 | bench `test=throughput` |
-| bench runs | all pass | 12 of 12 at both levels | `signoff --only design,bench` |
-| gate-level runs | pass from random starts | 24 of 24 (partition), 12 of 12 on the top's synthesised netlist | `signoff --only gatesim` |
+| bench runs | all pass | 12 of 12 (partition), 16 of 16 (top) | `signoff --only bench` |
+| gate-level runs | pass from random starts | 24 of 24 at each level, on the routed netlists | `signoff --only gatesim` |
 | coverage | 90% of lines and branches | partition 99.0% / 98.5%, top 99.7% / 99.6% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20 (pass); partition 25 of 30 (open), 18 of 20 | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | top pass; partition 25 of 30 (open), 18 of 20 | `signoff --only mutants` |
 | partition size | LANES 4 to 6 | LANES = 6, 18,844 logic cells | `runs/mode_fir_signoff.rst` |
 | partition utilization | 53% | 53.3% at the floorplan, 57.4% final | `make check-layout-fir` |
 | partition setup, slow | slack >= 0 | -0.121 ns (recovery, `rst_core_n`); data paths pass | `runs/mode_fir_signoff.rst` |
@@ -38,38 +41,43 @@ top has no final database, no GDS and no sign-off run yet. The RTL is frozen at 
 | partition static IR drop | 0.5% | 0.078% at 32.9 mW (workload) | `runs/mode_fir_signoff.rst` |
 | partition clock | trunk at 2x width and spacing, SRAMs 0.8 to 1.0 ns early | pass; SRAMs 1.01 ns ahead at slow, skew 0.232 ns | `make fir-trunk`, `make check-clock-fir` |
 | partition scan | every chain shifts | 2 of 2 chains of 947 flops | `make scan-fir` |
-| top placement, slow | WNS >= -0.38 ns | +0.463 ns (ideal clocks) | `make top-report` |
-| top clock tree | balanced, partitions and SRAMs early | registers 2.8 to 3.6 ns at slow; partition pins 1.4 to 1.6 ns; SRAMs 1.0 ns ahead by design | `runs/turmerica_bf_clock_tree.rst` |
-| top global routing | no overflow | 2,136 overflowing cells (was 11,464) | `runs/turmerica_bf_routing.rst` |
-| top detailed routing | no violation | not finished: 14,950 violations after two passes | `runs/turmerica_bf_routing.rst` |
-| top static IR drop | 1.1% | estimates only: 1.12% VDD, 2.85% VSS at 288 mW on the earlier die | `runs/turmerica_bf_power_grid.rst` |
-| top scan | every chain shifts | 13 of 13 on the placed netlist | `make scan-top` |
-| sign-off | SIGNOFF PASS at both levels | partition FAIL (listed), top not run | |
+| top global routing | no overflow | 0 (was 2,770 before the weight tables were held) | `runs/turmerica_bf_routing.rst` |
+| top detailed routing | no violation | 0 after 23 passes; 1 antenna net left | `runs/turmerica_bf_routing.rst` |
+| top setup, slow | slack >= 0 | -1.887 ns, 108 endpoints (sign-off); -1.236 ns in the flow's extraction | `runs/turmerica_bf_signoff.rst` |
+| top hold, fast | slack >= 0 | -0.086 ns, 39 endpoints; shift mode -0.097 ns hold, -2.268 ns removal | `runs/turmerica_bf_signoff.rst` |
+| top LVS, DRC | clean | LVS clean; DRC not run | `runs/turmerica_bf_signoff.rst` |
+| top static IR drop | 1.1% | 0.48% VDD, 0.51% VSS at 171.3 mW (workload) | `signoff --only ir` |
+| top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst 0.26 of it (Metal1 rail) | `scripts/current_density.py` |
+| top clock | skew, insertion, SRAMs early | insertion 2.84 to 3.70 ns at slow (pass), skew 0.866 ns (fail, 0.5); SRAMs 0.75 to 1.01 ns ahead | `make check-clock-top` |
+| top trunk | 2x width and spacing | 29 nets pass; the `clk_core` port pin is 0.2 um wide (fail) | `make top-trunk` |
+| top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
+| flat timing | both levels together | fails inside the top as above; across the boundary +0.692 ns setup, +0.123 ns hold | `make flat-timing` |
+| TopMetal2 spacing | TM2.bR | pass at both levels | `scripts/tm2_spacing.py` |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN, top FAIL (every group but DRC; misses listed) | `runs/*_signoff.rst` |
 
-Figures are from the runs named, on the code of commit `a2f3e36`. The top's drop and current
-figures rest on estimated power with default activity and are estimates.
+Figures are from the runs named, on the layout of commit `eccd680` (the top's configuration
+entries for structure and crossings and the pending rows followed it). The partition's figures
+are from its rebuilt layout of the same flow.
 
 ## What is open
 
-- The top's routing. Global routing on the 42% floorplan with narrowed via stacks leaves 2,136
-  overflowing routing cells, over the keep-out and in the corner where `u_fir2`'s pins meet the
-  spine, and each overflow iteration takes minutes. The placement packs the cells around the die
-  centre and leaves the spine's arms nearly empty (picture above), so a lower placement density
-  and a keep-out that stops west of the partitions' pin corners are the next fixes.
-- The top's detailed routing was started on that global route and had 30,657 violations after its
-  first pass and 14,950 after the second (`runs/turmerica_bf_routing.rst`); it was not finished.
-- Everything at the top that needs its routed database: detailed routing, GDS, the whole `signoff
-  run` of `turmerica_bf`, flat timing, the top's trunk, TopMetal2 spacing and current density.
-  The own scripts for them are written and were seen to fail on bad inputs.
+- The top's timing. Sign-off's setup miss (-1.887 ns) lies on long nets that detailed routing
+  made longer than global routing had them, driven by one-drive buffers, and on the nets sent round
+  the keep-out. `flow/scripts/route_eco.tcl` repairs them on the routed database (resizing and
+  buffering, changed cells legalized alone, their nets rerouted); it has been run once and is not
+  yet part of the built chain (`runs/turmerica_bf_routing.rst`).
+- The top's hold misses at fast (-0.086 ns) and in shift mode (removal on `rst_acq_n`, input hold),
+  its electrical misses (capacitance, two diodes' slew, the fanout of gated clocks' root
+  buffers), the clock slew at three FIFO flops and one antenna net.
+- The top's DRC: not run.
+- Own checks that fail on the top: clock skew over the top's registers (0.866 ns at slow), the
+  width of the `clk_core` port pin, and the floorplan's utilization (35.5% for a target of 34%).
 - The partition's recovery miss on `rst_core_n` (0.121 ns at slow), for a resizing ECO of the
-  reset tree.
-- The partition's mutants, 25 of 30 against 85%: the five survivors cannot be seen at its ports as
-  the top uses them (signoff/pending gives each).
-- The top's static drop: every grid variant measured misses the top's 1.1% share at estimated
-  power, the worst points being a few cells at rail ends beside the map macros and the spine's
-  edges (`runs/turmerica_bf_power_grid.rst`).
-- The flow's repair sees the bus clock's latency from the fast corner when both corners are
-  loaded, so it reports core-to-bus setup misses that one corner at a time does not have.
+  reset tree, and its mutants, 25 of 30 against 85% (signoff/pending gives each survivor).
+- The flow's multi-corner repair times the divided bus clock with the slow corner's latency at the
+  fast corner as well, so it reports hold misses on `bus_clk` (-1.1 to -1.5 ns) that one corner at
+  a time does not have, and adds hold buffers for them.
+- `make signoff` has not been run from a clean checkout.
 
 ## RTL freeze
 
@@ -79,7 +87,7 @@ a review or a failing test.
 | level | standard cells | macros | outline |
 |---|---|---|---|
 | `mode_fir` | 281,874 um2 at the floorplan (329,139 um2 final) | 283,400 um2, four 256x48 SRAMs | core 1,397.28 x 763.56 um at 53%, die 1,417.44 x 786.24 um |
-| `turmerica_bf` | 663,849 um2 after scan replacement | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,144.96 x 2,097.90 um (3:2), its cross sized for 42% |
+| `turmerica_bf` | 663,849 um2 after scan replacement (827,020 um2 final) | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,195.36 x 2,131.92 um (3:2), its cross sized for 34% |
 
 ## Tools
 
@@ -101,7 +109,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `make check-layout-fir`, `make check-layout-top` | keep-out, utilization, pin sides and routing layers |
 | `make check-clock-fir`, `make check-clock-top`, `make fir-trunk`, `make top-trunk` | insertion delay, skew, SRAM clock lead, trunk width and spacing |
 | `make flat-timing` | flat timing across both levels, each corner in a session of its own |
-| `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC (not run yet: the top has no final database) |
+| `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
 The test command is `bash .ci/run`. On a clean clone of commit `e4280b6` it passed all 9 steps in 26 minutes, most of them the two sign-off runs with coverage and mutants.
