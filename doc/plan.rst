@@ -773,23 +773,26 @@ the runs recorded in ``runs/``.
      - 663,849 um²
    * - top outline
      - 2,900 x 1,930 um
-     - 3,044.16 x 2,029.86 um, band 457 um, spine 209 um
+     - 3,044.16 x 2,029.86 um at first (band 457 um, spine 209 um); 3,195.36 x 2,131.92 um as
+       routed (band 559 um, spine 360 um)
    * - keep-out
      - 4% of the die, a third of the way in
-     - 907.2 x 272.16 um (4.0%), centre at 32.6% of the width
+     - 907.2 x 272.16 um (4.0%), centre at 32.6% of the width at first; 756.0 x 359.1 um
+       (3.99%), centre at 33.4%, as routed
    * - read of the last taps to ``flt_data``
      - 8 cycles
      - 8 cycles (``D`` = 75 cycles from ``smp_valid`` to mode 0)
 
 The top is larger than planned because its engine holds 5,300 flops and seven multipliers built
-as explicit pipelined trees. The die was then sized at 50% utilization of the cross, and its width
-rounded so that the mirrored partitions' straps fall on one TopMetal1 grid.
+as explicit pipelined trees. The die was first sized at 50% utilization of the cross, and at 34%
+once routing had shown where it overflowed; its width is rounded so that the mirrored partitions'
+straps fall on one TopMetal1 grid.
 
-To be measured
---------------
+Measured on the routed layouts
+------------------------------
 
-These figures are still estimates:
-
-* how far the macro clocks run ahead of the registers (planned 0.8 ns)
-* workload power of each level, and static IR drop and current density on each layer
-* clock trunk width and spacing, skew and insertion delay
+The macro clocks' lead, power, drop, current density, the trunk, skew and insertion delay have
+now been measured on the routed layouts of both levels: the partition's in its sign-off record
+and the top's in its sign-off record (``runs/``). At the top the map macros run 0.75 ns ahead of
+the top's registers at slow and the partitions' macros 1.01 ns ahead of theirs; the top's static
+drop is 0.48% on VDD and 0.51% on VSS at 171.3 mW.

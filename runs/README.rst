@@ -145,12 +145,30 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 
      - turmerica_bf_routing
    * - ``turmerica_bf``, 34%, weight tables held, 40 overflow iterations
-     - global route
-     - -1.711 (routed, before repair); -0.209 after repair
-     - -78.2; -1.2 after repair
+     - detailed route, final, GDS
+     - -1.711 (routed, before repair); -0.209 after repair; -1.236 extracted
+     - -78.2; -1.2 after repair; -21.8 extracted
      - -1.188 (fast, flow)
      - 0
+     - 0 after 23 passes, 1 antenna net
+     - 82% of the core with the partitions
+     - turmerica_bf_routing
+   * - ``turmerica_bf``, the same layout, sign-off of every group but DRC (commit ``eccd680``)
+     - sign-off
+     - -1.887 (slow)
+     - -74.9
+     - -0.086 (fast); shift -2.268 (removal)
+     - 0
+     - not run; LVS clean
+     - 827,020 um2 of cells
+     - turmerica_bf_signoff
+   * - ``turmerica_bf``, repair ECO on the routed database
+     - ECO, not used
+     - -6.240 (flow extraction)
+     - -64.2
+     - -0.756 (fast, flow)
      - 
+     - 0, 19 antenna nets
      - 
      - turmerica_bf_routing
 

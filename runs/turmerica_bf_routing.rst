@@ -166,3 +166,28 @@ the 16 nets going round the keep-out's east end. Their length took setup at slow
 before repair; repair buffered them and left -0.209 ns, on a path from the core clock's reset
 sequencer to the AXI slave on ``bus_clk``, timed with the fast corner's bus clock latency as in
 the earlier runs. The incremental routes after repair ended without congestion too.
+
+Detailed routing on the route without overflow
+----------------------------------------------
+
+The weight-table placement with 40 overflow iterations was routed with the pass bound of 24:
+23,369 violations after the first pass, 9,264, 8,203, 590, 75, and 0 after the 23rd, the first
+passes taking 4 to 6 minutes. Three antenna rounds followed (144 nets, then 2, then 1), each
+with its own detailed route ending at 0 violations; one antenna net (``coef_wdata[6]``) was left.
+The flow's extraction then read setup -1.236 ns at slow; sign-off read -1.887 ns
+(runs/turmerica_bf_signoff.rst).
+
+Repair ECO on the routed database
+---------------------------------
+
+``flow/scripts/route_eco.tcl`` ran once on the final database with the flow's SPEF, outside the
+built chain (build folder of its own, 4 threads): repair_design resized 93 cells and added 69
+buffers, repair_timing resized 14 more, hold repair added 2; 323 cells changed, the rest held in
+place during legalization (largest move 193 um), 471 nets rerouted, detailed routing back to 0
+violations. It made timing worse: setup at slow went from -1.236 to -6.240 ns, with slews of up to
+6.4 ns on the new long-wire buffers' nets, and 19 antenna nets. The resizer warned at each step
+that it had no estimated parasitics for the changed nets and used wire-load models
+(``EST-0027``), so the buffers were sized and spaced blind, and the legalizer then carried some of
+them far from where they were put. The result was not used. Before its next run the ECO needs
+parasitics estimated for the nets it changes (placement estimates alongside the SPEF) and a
+bound on the legalizer's moves.

@@ -63,9 +63,10 @@ are from its rebuilt layout of the same flow.
 
 - The top's timing. Sign-off's setup miss (-1.887 ns) lies on long nets that detailed routing
   made longer than global routing had them, driven by one-drive buffers, and on the nets sent round
-  the keep-out. `flow/scripts/route_eco.tcl` repairs them on the routed database (resizing and
-  buffering, changed cells legalized alone, their nets rerouted); it has been run once and is not
-  yet part of the built chain (`runs/turmerica_bf_routing.rst`).
+  the keep-out. `flow/scripts/route_eco.tcl`, a repair on the routed database (resizing and
+  buffering, changed cells legalized alone, their nets rerouted), ran once outside the built chain
+  and made setup worse (-6.240 ns), because the resizer had no parasitics for the nets it changed;
+  its result was not used (`runs/turmerica_bf_routing.rst`).
 - The top's hold misses at fast (-0.086 ns) and in shift mode (removal on `rst_acq_n`, input hold),
   its electrical misses (capacitance, two diodes' slew, the fanout of gated clocks' root
   buffers), the clock slew at three FIFO flops and one antenna net.
