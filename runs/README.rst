@@ -153,7 +153,7 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0 after 23 passes, 1 antenna net
      - 82% of the core with the partitions
      - turmerica_bf_routing
-   * - ``turmerica_bf``, the same layout, sign-off of every group but DRC (commit ``eccd680``)
+   * - ``turmerica_bf``, the same layout, sign-off of every group but DRC (layout of ``eccd680``; PARTIAL, 24 pass, 5 open)
      - sign-off
      - -1.887 (slow)
      - -74.9

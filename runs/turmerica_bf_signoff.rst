@@ -27,6 +27,15 @@ are the acquisition FIFO's synchronisers, its words (qualified by the synchronis
 and the three reset inputs with the FIFO's two reset synchronisers. Run again alone
 (``--only structure,crossings``), both pass: 7 of 7 and 10 of 10.
 
+With those entries and the pending rows the same run was repeated on the same layout (commit
+``dea26b9``, 25 minutes). Nothing fails that is not listed; DRC alone is left out, so the verdict
+is partial:
+
+::
+
+  SIGNOFF PARTIAL turmerica_bf (not signed off): 24 passed; open: antenna, slack, clocks,
+  electrical, levels; not applicable: frozen, rebuilt, faults, record; not run: drc
+
 The misses that stand, each now in signoff/pending:
 
 .. list-table::

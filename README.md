@@ -20,11 +20,10 @@ The design is **not signed off**. Both levels are routed and have a GDS from the
 The partition `mode_fir` ends its whole `signoff run` in SIGNOFF OPEN: 26 groups pass, and the
 recovery miss on `rst_core_n` (0.121 ns at slow) and the mutant score are listed as open. The top
 `turmerica_bf` routed with 0 detailed-routing violations on a global route without overflow, and
-its `signoff run` of every group but DRC ends in SIGNOFF FAIL: 22 groups pass (LVS, equivalence
-with the synthesised netlist and the RTL, gate-level runs, routing, grid, IR and the rest), and
-setup, hold, electrical limits, clock slew and one antenna miss, each now listed in
-signoff/pending; `structure` and `crossings` failed for want of entries, which now stand and pass
-on their own run. The top's DRC has not been run. The RTL is frozen at the tag `rtl-freeze`.
+its `signoff run` of every group but DRC passes 24 groups (LVS, equivalence with the synthesised
+netlist and the RTL, gate-level runs, routing, grid, IR, structure, crossings and the rest) and
+leaves setup, hold, electrical limits, clock slew and one antenna net open, each listed in
+signoff/pending (SIGNOFF PARTIAL, since DRC was left out). The top's DRC has not been run. The RTL is frozen at the tag `rtl-freeze`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,10 +52,10 @@ on their own run. The top's DRC has not been run. The RTL is frozen at the tag `
 | top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
 | flat timing | both levels together | fails inside the top as above; across the boundary +0.692 ns setup, +0.123 ns hold | `make flat-timing` |
 | TopMetal2 spacing | TM2.bR | pass at both levels | `scripts/tm2_spacing.py` |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN, top FAIL (every group but DRC; misses listed) | `runs/*_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN; top PARTIAL (every group but DRC: 24 pass, 5 open, 0 unlisted) | `runs/*_signoff.rst` |
 
-Figures are from the runs named, on the layout of commit `eccd680` (the top's configuration
-entries for structure and crossings and the pending rows followed it). The partition's figures
+Figures are from the runs named, on the layout of commit `eccd680`; the top's sign-off verdict is
+from its second run, with the configuration and pending rows of commit `dea26b9`. The partition's figures
 are from its rebuilt layout of the same flow.
 
 ## What is open
