@@ -77,6 +77,8 @@ are from its rebuilt layout of the same flow.
 - The flow's multi-corner repair times the divided bus clock with the slow corner's latency at the
   fast corner as well, so it reports hold misses on `bus_clk` (-1.1 to -1.5 ns) that one corner at
   a time does not have, and adds hold buffers for them.
+- The top's hand-off views are built by `make handoff` from the final layout, but nothing has
+  compared their Liberty with the layout's timing yet.
 - `make signoff` has not been run from a clean checkout.
 
 ## RTL freeze
