@@ -114,5 +114,5 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
-The test command is `bash .ci/run`. On a clean clone of commit `e4280b6` it passed all 9 steps in 26 minutes, most of them the two sign-off runs with coverage and mutants.
+The test command is `bash .ci/run`. On a clean clone of commit `ced8910` it passed all 9 steps in 26 minutes, most of them the two sign-off runs with coverage and mutants.
 `make signoff` has not been run from a clean checkout yet.
