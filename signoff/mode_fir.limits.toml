@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1114500

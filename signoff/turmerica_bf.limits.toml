@@ -70,3 +70,7 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_instant_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 6812300
