@@ -21,17 +21,19 @@ bench-top:
 bench-fir:
 	signoff run signoff/mode_fir.toml --only design,bench --out build/so_bench_fir
 
+# Three lanes side by side on the 15 cores: the partition's mutants are the longest step, so its
+# run keeps 8 jobs and the top's gets 6, beside the flow lane's 6 placement threads.
 ci:
 	scripts/ci_steps.sh \
-	  "model=make model-test" \
-	  "lock=signoff lock" \
-	  "signoff_fir=signoff run signoff/mode_fir.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_fir" \
-	  "signoff_top=signoff run signoff/turmerica_bf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_top" \
-	  "four_state=tests/four_state_reset.sh" \
-	  "fir_flow=make fir-ci" \
-	  "early_fir=signoff run signoff/mode_fir.toml --early build/mode_fir/3_2_scan_chains.odb -j 4 --out build/ci/early_fir" \
-	  "top_synth=make top-synth" \
-	  "early_top=signoff run signoff/turmerica_bf.toml --early build/turmerica_bf/synth/1_synth.v -j 4 --out build/ci/early_top"
+	  "fir:signoff_fir=signoff run signoff/mode_fir.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_fir" \
+	  "top:signoff_top=signoff run signoff/turmerica_bf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/so_top" \
+	  "flow:model=make model-test" \
+	  "flow:lock=signoff lock" \
+	  "flow:four_state=tests/four_state_reset.sh" \
+	  "flow:fir_flow=make fir-ci" \
+	  "flow:early_fir=signoff run signoff/mode_fir.toml --early build/mode_fir/3_2_scan_chains.odb -j 4 --out build/ci/early_fir" \
+	  "flow:top_synth=make top-synth" \
+	  "flow:early_top=signoff run signoff/turmerica_bf.toml --early build/turmerica_bf/synth/1_synth.v -j 4 --out build/ci/early_top"
 
 # Scan shift simulation on the final netlists (SCAN_ARGS="--netlist FILE" for another netlist or .odb)
 .PHONY: scan-fir scan-top
@@ -89,22 +91,48 @@ check-clock-top:
 	done; \
 	exit $$failed
 
-# The top's Liberty views against the layout they were written from. Each corner is timed twice,
-# the layout first and then its view in a wrapper, each in a session of its own.
-CHECK_VIEWS_SDC ?= build/turmerica_bf/views/flow.sdc
-CHECK_VIEWS_LIB ?= build/turmerica_bf/turmerica_bf_{view}.lib
-.PHONY: check-views-top
-check-views-top:
-	mkdir -p $(CHECK_OUT)/views
+# Liberty views against the layout they were written from. Each corner is timed twice, the layout
+# first and then its view in a wrapper, each in a session of its own. The top's layout is timed on
+# the partition's hand-off views, which its own views are written from.
+CHECK_VIEWS_FIR_SDC ?= $(FIR_HANDOFF)/sdc/flow.sdc
+CHECK_VIEWS_FIR_LIB ?= $(FIR_HANDOFF)/mode_fir_{view}.lib
+CHECK_VIEWS_TOP_SDC ?= $(TOP_VIEW_DIR)/flow.sdc
+CHECK_VIEWS_TOP_LIB ?= $(TOP_VIEW_LIBS)/turmerica_bf_{view}.lib
+CHECK_VIEWS_TOP_FIR ?= $(FIR_HANDOFF)
+check_views = mkdir -p $(CHECK_OUT)/views/$(1); \
 	failed=0; \
 	for corner in slow typ fast; do \
 	  for step in layout view; do \
-	    env $(CHECK_INPUTS) VIEWS_SDC=$(CHECK_VIEWS_SDC) VIEWS_LIB='$(CHECK_VIEWS_LIB)' VIEWS_OUT=$(CHECK_OUT)/views \
-	      VIEWS_STEP=$$step CORNER=$$corner $(CHECK_STA) scripts/check_timing_views.tcl 2>&1 | tee $(CHECK_OUT)/views/$${corner}_$$step.log; \
+	    env $(CHECK_INPUTS) FIR_VIEWS=$(CHECK_VIEWS_TOP_FIR) VIEWS_LEVEL=$(1) VIEWS_SDC=$(2) VIEWS_LIB='$(3)' \
+	      VIEWS_OUT=$(CHECK_OUT)/views/$(1) VIEWS_STEP=$$step CORNER=$$corner $(CHECK_STA) scripts/check_timing_views.tcl 2>&1 \
+	      | tee $(CHECK_OUT)/views/$(1)/$${corner}_$$step.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || { failed=1; test $$step = view || break; }; \
 	  done; \
 	done; \
 	exit $$failed
+
+.PHONY: check-views-fir check-views-top
+check-views-fir:
+	$(call check_views,mode_fir,$(CHECK_VIEWS_FIR_SDC),$(CHECK_VIEWS_FIR_LIB))
+
+check-views-top:
+	$(call check_views,turmerica_bf,$(CHECK_VIEWS_TOP_SDC),$(CHECK_VIEWS_TOP_LIB))
+
+# Merged grid of both levels
+# Each partition instance gets its own routed grid, cells and macros back in the top's layout, with
+# the workload power of the sign-off runs. Every strap and via and the drop of both levels together
+# are judged on one solve per net from the top's taps.
+CHECK_GRID_TOP_ODB ?= build/turmerica_bf/6_final.odb
+CHECK_GRID_FIR_ODB ?= build/mode_fir/6_final.odb
+CHECK_GRID_TOP_POWER ?= $(SIGNOFF_OUT)/turmerica_bf/power/instances.tsv
+CHECK_GRID_FIR_POWER ?= $(SIGNOFF_OUT)/mode_fir/power/instances.tsv
+CHECK_GRID_OUT ?= $(CHECK_OUT)/grid
+.PHONY: check-grid-merged
+check-grid-merged:
+	mkdir -p $(CHECK_GRID_OUT)
+	$(CHECK_PYTHON) scripts/merged_grid.py --top $(CHECK_GRID_TOP_ODB) --partition $(CHECK_GRID_FIR_ODB) \
+	  --top-power $(CHECK_GRID_TOP_POWER) --partition-power $(CHECK_GRID_FIR_POWER) --out $(CHECK_GRID_OUT) \
+	  2>&1 | tee $(CHECK_GRID_OUT)/merged_grid.log; exit $${PIPESTATUS[0]}
 
 # Trunk of the top, from the clock pin to the partitions' clock pins
 .PHONY: top-trunk
@@ -130,9 +158,11 @@ signoff: fir-gds fir-views top-gds handoff
 	  "layout_top=make check-layout-top" \
 	  "clock_fir=make check-clock-fir" \
 	  "clock_top=make check-clock-top" \
+	  "views_fir=make check-views-fir" \
 	  "views_top=make check-views-top" \
 	  "trunk_fir=make fir-trunk" \
 	  "trunk_top=make top-trunk" \
 	  "tm2_top=scripts/tm2_spacing.py build/turmerica_bf/6_final.gds" \
 	  "current_fir=scripts/current_density.py $(SIGNOFF_OUT)/mode_fir/layout/final.odb VDD=$(SIGNOFF_OUT)/mode_fir/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/mode_fir/ir/VSS.current.csv" \
-	  "current_top=scripts/current_density.py $(SIGNOFF_OUT)/turmerica_bf/layout/final.odb VDD=$(SIGNOFF_OUT)/turmerica_bf/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/turmerica_bf/ir/VSS.current.csv"
+	  "current_top=scripts/current_density.py $(SIGNOFF_OUT)/turmerica_bf/layout/final.odb VDD=$(SIGNOFF_OUT)/turmerica_bf/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/turmerica_bf/ir/VSS.current.csv" \
+	  "grid_merged=make check-grid-merged"

@@ -7,8 +7,9 @@ fix now in the Turmerica-BF interface specification or the Turmerica-BF design p
 testbench run (``+test=NAME`` of the top-level testbench) or flow run that covers it. Every
 testbench run named here passes at both levels. Of the flow runs, the floorplan check, the
 placement run with region utilization, the first synthesis cell count and the early grid study
-have been made. The sign-off ir runs and the current-density script on the final layout have not. A later change to the architecture is reviewed the same way and
-added here.
+have been made, and so have the sign-off IR runs of both levels and the current-density check on
+the merged grid of the final layout (``make check-grid-merged``). A later change to the
+architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +149,12 @@ added here.
        0.65 near a crossing, against 0.48 allowed at the workload current.
      - serious
      - The EM and IR analysis runs on the merged grid, with the straps and vias of the partitions
-       as resistors and their loads in place, and applies 0.48 to every strap and via. This is the
-       current-density script of the top.
-     - the current-density script, run in the early grid study on the merged grid and still to be run on the final layout
+       as resistors and their loads in place, and applies 0.48 to every strap and via (0.6 at 1.25
+       times the current). This is ``make check-grid-merged``.
+     - ``make check-grid-merged`` on the final layout: each partition's own grid, cells and
+       macros put back into the top, one solve per net, every strap and via of both levels judged
+       at 1.25 times the workload current (worst 0.430 of the limit, a top Metal1 rail; the
+       partitions' TopVia1 0.070 and TopMetal1 0.021)
    * - 16
      - ``mode_fir`` was never told that a shot had started. After a first shot of 1,000
        instants, the count of instants in the partition carries on, so taps 1 to 383 multiply

@@ -25,16 +25,8 @@ Hand-off views
        TopMetal1
    * - Liberty
      - ``make handoff``
-     - one file per corner (slow 1.08 V 125 C, typical, fast), each written in a session of its
-       own so that the fast view carries fast delays. The AXI ports' arcs are against
-       ``clk_core``, since a timing model has no arcs for a clock made inside the block. The AXI
-       paths have two ``clk_core`` cycles (the ``bus_phase`` rule below), which the chip's
-       constraints must state as a multicycle path. The views are written at no output load, so
-       the chip's load enters through the output tables. Their input arcs carry no on-chip
-       variation of the block's own paths: at slow, add up to 0.34 ns to each input's hold
-       requirement and 0.53 ns to its setup requirement (0.17 ns and 0.21 ns at fast). The reset
-       inputs' bound (7.5 ns from the port to every register) is not in the views; time it from
-       the block's SDC
+     - one file per corner for the block (``turmerica_bf_slow.lib`` and so on), and one per
+       corner for the partition (``mode_fir_slow.lib`` and so on), as described below
    * - netlist
      - ``make handoff``
      - the final netlist of the top with the partition as a module, and the partition's own
@@ -46,6 +38,82 @@ Hand-off views
    * - SDC
      - ``make handoff``
      - one file per mode (``func``, ``bist``, ``shift``)
+
+Timing views
+------------
+
+Each Liberty view models ``turmerica_bf`` as one cell at one corner. It is written by OpenSTA's
+``write_timing_model`` from the final netlist and its extracted parasitics, in a session that
+holds only that corner's libraries, so that the fast view carries fast delays. The four
+partitions are read there through their own views, which are made the same way from the
+partition's layout and are handed off with the block's, for timing the block's netlist with the
+partition as a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Views
+     - Conditions
+     - Parasitics
+   * - slow
+     - ``turmerica_bf_slow.lib``, ``mode_fir_slow.lib``
+     - 1.08 V, 125 C
+     - 1.12 times the nominal capacitance
+   * - typical
+     - ``turmerica_bf_typ.lib``, ``mode_fir_typ.lib``
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - ``turmerica_bf_fast.lib``, ``mode_fir_fast.lib``
+     - 1.32 V, -40 C
+     - 0.88 times the nominal capacitance
+
+The views are written from the block's implementation constraints, in which ``test_mode`` is 0
+and ``scan_en`` and every SRAM's ``A_BIST_EN`` are left free, at the functional periods. They
+therefore cover the ``func`` and ``bist`` modes together, with ``scan_en`` timed in one core
+cycle, which is stricter than the shift clock needs. They do not cover the ``shift`` mode with
+``test_mode`` at 1, whose reset bypass and 20 MHz scan paths the chip times from the block's
+netlist, SPEF and ``shift`` SDC.
+
+A view holds:
+
+- the clock-to-output arcs, as tables over the output load, without on-chip variation. The
+  chip's own 5% derate (``set_timing_derate -cell_delay``, early 0.95 and late 1.05) applies to
+  them as to any cell and then gives the layout's derated figure.
+- the setup and hold of every input against ``clk_core`` or ``clk_acq``, as single values.
+  These carry the 5% of the block's own data path and clock tree, because a ``-cell_delay``
+  derate in the chip does not reach check arcs. The chip must therefore set no ``-cell_check``
+  derate on this cell. For example, ``shot_trig`` at slow needs 2.351 ns of hold after the
+  clock edge at the block's pin, of which 0.217 ns is the variation.
+- the reset bound. ``rst_core_n``, ``rst_bus_n`` and ``rst_acq_n`` are asynchronous and bounded
+  inside to 7.5 ns from the port to the first synchronizer stage, without the clock tree. Each
+  has a setup arc that holds the wire and that stage's own check (0.52 ns for ``rst_core_n`` at
+  slow) and no hold arc. The chip meets the bound with ``set_max_delay 7.5
+  -ignore_clock_latency`` from its reset source to the pin, as the block's own SDC bounds it
+  from the port, or by timing the reset as a ``clk_core`` input, which is stricter by the
+  block's clock insertion (about 3.5 ns at slow).
+- ``VDD`` and ``VSS`` as pg_pins, on a voltage map of the corner.
+- the insertion delay of ``clk_core`` and ``clk_acq`` as clock tree path arcs.
+
+A view leaves out:
+
+- ``bus_clk``. The AXI ports' arcs are against ``clk_core``, since a timing model has no arcs for
+  a clock made inside the block. The AXI paths have two ``clk_core`` cycles (the ``bus_phase``
+  rule below), which the chip's constraints must state as a multicycle path.
+- the input driving cell and the output load, which are the chip's. The check values are found
+  with an ideal edge at every input and at the clock pins, so the slew that the chip brings to a
+  pin does not reach the block's first stage. With 0.15 ns at every pin of the partition, the
+  checks of the five ports tried grow by up to 14 ps in setup and 39 ps in hold (the removal of
+  ``rst_core_n`` at slow), and the chip should keep that much margin where its edges are that
+  slow.
+- any on-chip variation other than 5%. A chip that derates differently gets its own figure on
+  the output arcs but the block's 5% in the checks.
+
+``make check-views-top`` and ``make check-views-fir`` time each view, at each corner, in a
+wrapper under the layout's own constraints and derates, and compare the worst setup and hold
+slack of every port with the layout's. Every figure lies within 0.4 ps of the layout's (the limit
+is 10 ps).
 
 Clocks
 ------

@@ -16,7 +16,7 @@ FIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	REPORTS_DIR=$(FIR_BUILD)/synth/reports OBJECTS_DIR=$(FIR_BUILD)/synth/objects
 
 .PHONY: fir-synth fir-libs fir-floorplan fir-pdn fir-global-place fir-scan fir-place fir-cts fir-grt \
-	fir-route fir-eco fir-final fir-gds fir-views fir-check fir-report fir-final-report fir-clock-report fir-trunk fir-ci fir-clean
+	fir-route fir-eco fir-final fir-gds fir-views fir-handoff-views fir-check fir-report fir-final-report fir-clock-report fir-trunk fir-ci fir-clean
 
 # Synthesis
 fir-synth:
@@ -24,12 +24,17 @@ fir-synth:
 	  $(FIR_RTL) $(FIR_SDC) flow/mode_fir/config.mk flow/mode_fir/synth_keep.tcl -- \
 	  $(SHELL) -c '$(FIR_ORFS) clean_synth && $(FIR_ORFS) $(FIR_BUILD)/synth/1_2_yosys.v && cp $(FIR_BUILD)/synth/1_2_yosys.v $(FIR_BUILD)/synth/1_synth.v'
 
+# A generated copy replaces the file only where it differs. The views checks compare dates, and
+# would take views written from an unchanged copy for older than it.
+replace_changed = { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
 # The SRAM views give A_DOUT a limit of 6.4e-14 pF, which stops repair, so the flow reads copies
 # with the 0.064 pF that their load tables end at.
 fir-libs:
 	mkdir -p $(FIR_BUILD)/lib
 	for lib in $(FIR_LIBS); do \
-	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $(FIR_KIT_LIB)/$$(basename $$lib) > $$lib || exit 1; \
+	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $(FIR_KIT_LIB)/$$(basename $$lib) > $$lib.new || exit 1; \
+	  $(call replace_changed,$$lib); \
 	done
 
 # Floorplan, power grid and placement
@@ -129,6 +134,29 @@ fir-views: fir-final
 	    $(FIR_BUILD)/6_final.odb $(FIR_BUILD)/6_final_$$corner_name.spef $(FIR_VIEWS)/flow.sdc $(FIR_VIEWS)/clock.sdc \
 	    $(FIR_VIEWS)/ports.sdc $(FIR_LIBS) $(FIR_COMMON) flow/scripts/timing_model.tcl -- \
 	    env CORNER=$$corner $(FIR_OPENROAD) flow/scripts/timing_model.tcl || exit 1; \
+	done
+
+# Hand-off views
+# The chip and the top's sign-off time the partition by these. The constraints are the flow's
+# without the input driving cell, the output load and the scan enable's multicycle path, and
+# each check arc is then taken from the derated timing of the layout (see timing_view.tcl). The
+# views above stay as the top's layout stages read them.
+FIR_HANDOFF ?= $(FIR_BUILD)/handoff
+FIR_HANDOFF_SDC = $(FIR_HANDOFF)/sdc/clock.sdc $(FIR_HANDOFF)/sdc/ports.sdc $(FIR_HANDOFF)/sdc/flow.sdc
+
+fir-handoff-views: fir-final
+	mkdir -p $(FIR_HANDOFF)/sdc
+	sed -e '/set_driving_cell/d' -e '/set_load/d' constraints/mode_fir/clock.sdc > $(FIR_HANDOFF)/sdc/clock.sdc.new
+	cp constraints/mode_fir/ports.sdc $(FIR_HANDOFF)/sdc/ports.sdc.new
+	sed -e '/set_multicycle_path/d' constraints/mode_fir/flow.sdc > $(FIR_HANDOFF)/sdc/flow.sdc.new
+	for sdc in $(FIR_HANDOFF_SDC); do $(call replace_changed,$$sdc); done
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
+	  $(FIR_STAGE) $(FIR_HANDOFF)/mode_fir_$$corner.lib $(FIR_HANDOFF)/logs/timing_view_$$corner.log \
+	    $(FIR_BUILD)/6_final.odb $(FIR_BUILD)/6_final_$$corner_name.spef $(FIR_HANDOFF_SDC) $(FIR_LIBS) $(FIR_COMMON) \
+	    flow/scripts/timing_view.tcl -- \
+	    env CORNER=$$corner VIEW_SDC=$(FIR_HANDOFF)/sdc/flow.sdc VIEW_LIB=$(FIR_HANDOFF)/mode_fir_$$corner.lib \
+	    $(FIR_OPENROAD) flow/scripts/timing_view.tcl || exit 1; \
 	done
 
 # Checks

@@ -216,6 +216,15 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0, DRC clean
      - the committed layouts, byte for byte
      - clean_build
+   * - ``turmerica_bf``, timing and macros on the partition's hand-off views
+     - sign-off groups (9 of 9 pass)
+     - +0.106
+     - 0
+     - +0.035 (fast)
+     - not run
+     - not run
+     - unchanged
+     - turmerica_bf_views
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

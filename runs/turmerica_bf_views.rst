@@ -68,3 +68,116 @@ The check was seen to fail on a bad input: the fast corner timed against the slo
 and pointed at the partition's view it stops at once, since that file is older than the layout.
 The partition's own views are written from constraints with the same 20 fF output load; this
 check has not been run on them.
+
+Views with the variation in their checks
+----------------------------------------
+
+The top's views are now written by ``flow/scripts/timing_view.tcl`` (``make top-timing-views``,
+part of ``make handoff``). It lets ``write_timing_model`` write the model, then finds every check
+arc again on the layout with the derates in place, by the writer's own rule: the largest data
+delay minus clock latency plus the register's check for setup, and the reverse for hold, over
+all endpoints of each clock edge. The same search without derates must give the writer's value
+within 1 ps, which it does for all 1,109 arcs. The delay arcs stay as written, because a parent's
+``-cell_delay`` derate reaches them, while a check arc is reached only by ``-cell_check``, which
+the chip must not set on this cell. For a port whose ``set_max_delay -ignore_clock_latency``
+bound starts at the port, the arc is the bound's own path and check without the clock tree, so
+the chip meets it with the same bound to the pin. ``VDD`` and ``VSS`` become pg_pins on a voltage
+map of the corner. The layout is now timed on the partition's hand-off views
+(``runs/mode_fir_views.rst``), whose checks carry the partition's own variation.
+
+::
+
+  1109 check arcs replaced, supplies VDD VSS as pg_pins
+  note: hold arcs, derated minus written: +0.0414 to +0.3390 ns (largest scan_en clk_core min rise fall)
+  note: setup arcs, derated minus written: +0.0454 to +3.4970 ns (largest rst_bus_n clk_core max rise rise)
+  note: rst_bus_n clk_core max rise rise bound 7.500000 ns: arc 0.47850 ns, written -3.01854 ns
+  note: rst_core_n clk_core max rise rise bound 7.500000 ns: arc 0.52340 ns, written -2.95356 ns
+  note: rst_acq_n clk_acq max rise rise bound 7.500000 ns: arc 0.68738 ns, written 0.07035 ns
+
+``make check-views-top`` now also fails where the view declares a pin that the netlist has no
+port for, and where it has no pg_pin of each type. On the previous views, timed as before on the
+partition's flow views, it fails at every corner:
+
+::
+
+  FAIL: 2 view pins that the layout's netlist has no port for (limit 0) VDD VSS
+  FAIL: supply pins of the view by type: none (one primary_ground and one primary_power)
+  FAIL: slow: worst slack difference 3.4970 ns over 1329 figures, 1109 over (limit <= 0.010 ns)
+
+On the new views it passes at every corner:
+
+::
+
+  pass: supply pins of the view by type: primary_ground primary_power (one primary_ground and one primary_power)
+  note: from ports, setup: 557 figures, view minus layout -0.0000 to +0.0000 ns, 0 over 0.010 ns
+  note: from ports, hold: 552 figures, view minus layout -0.0000 to +0.0000 ns, 0 over 0.010 ns
+  note: to ports, setup: 110 figures, view minus layout -0.0001 to +0.0001 ns, 0 over 0.010 ns
+  note: to ports, hold: 110 figures, view minus layout -0.0001 to +0.0004 ns, 0 over 0.010 ns
+  pass: slow: worst slack difference 0.0004 ns over 1329 figures, 0 over (limit <= 0.010 ns)
+
+.. list-table:: View minus layout, worst setup and hold slack of each port (ns); positive is optimistic
+   :header-rows: 1
+
+   * - Corner
+     - Before, inputs setup
+     - Before, inputs hold
+     - Before, over 10 ps
+     - After, worst
+     - After, over 10 ps
+   * - slow
+     - +0.045 to +3.497
+     - +0.041 to +0.339
+     - 1,109 of 1,329
+     - 0.0004
+     - 0
+   * - typ
+     - +0.029 to +2.286
+     - +0.027 to +0.240
+     - 1,109
+     - 0.0003
+     - 0
+   * - fast
+     - +0.020 to +1.630
+     - +0.018 to +0.167
+     - 1,109
+     - 0.0001
+     - 0
+
+Timed on the partition's hand-off views instead of its flow views, 66 of the layout's 1,329 port
+figures move, all on paths that end or start in a partition. At slow ``scan_en`` loses 0.316 ns
+of setup into ``u_fir3``, and the scan outputs gain up to 0.032 ns of setup, because the
+partition's outputs no longer count their load twice.
+
+The top's sign-off reads the partition's hand-off views now (``fir_handoff`` in
+``signoff/turmerica_bf.toml``). ``signoff run signoff/turmerica_bf.toml --only timing,macros -j 4``
+passed all nine groups in 10 min 49 s, with the worst setup (+0.106 ns at slow) and hold
+(+0.035 ns at fast) of the whole top unchanged. The paths at the partitions' pins moved as
+expected:
+
+.. list-table:: Worst slack at the partitions' pins in the top's sign-off, func mode (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Flow's partition views
+     - Hand-off partition views
+   * - into the partitions, setup at slow (``u_fir1/rst_core_n`` recovery)
+     - +0.477
+     - +0.262
+   * - into the partitions, hold at fast (``u_fir2/scan_in[0]``)
+     - +0.344
+     - +0.286
+   * - out of the partitions, hold at fast (``u_fir0/flt_data[15]``)
+     - +0.091
+     - +0.081
+
+The macros group (LEF, Liberty and model pins of every macro) passed on the pg_pins too. An early
+run of the top on its synthesized netlist reads them as well (``--early``, 4 groups pass).
+
+Writing the three top views took 9 min 42 s with 4 threads, most of it the two searches over
+every input, and the check of all three corners 4 min 12 s.
+
+Not checked: the views against flat timing of both levels, the slew that the chip brings to the
+pins (the check values are found with ideal input edges), and the ``shift`` mode with
+``test_mode`` at 1, which the views do not cover. The part of ``timing_view.tcl`` that compares
+the search with the writer's values was not seen to fail; its test for an arc that the search
+does not find was, on the partition (``runs/mode_fir_views.rst``).

@@ -146,8 +146,10 @@ def placed(instance, geometry):
     raise CheckError(f"{instance.getName()}: orientation {orientation} is not handled")
 
 
-def read_geometry(block, net_name, routing):
-    """The net's wires, pins and vias, in database units."""
+def read_geometry(block, net_name, routing, level_of=None):
+    """The net's wires, pins and vias, in database units, each with the level that level_of gives
+    its special wire, port or instance."""
+    level_of = level_of or (lambda owner: "")
     net = block.findNet(net_name)
     if net is None:
         raise CheckError(f"the database has no net {net_name}")
@@ -157,10 +159,11 @@ def read_geometry(block, net_name, routing):
     wire_count = 0
     via_count = 0
     for swire in net.getSWires():
+        level = level_of(swire)
         for box in swire.getWires():
             if not box.isVia():
                 wires[box.getTechLayer().getName()].add(
-                    (box.xMin(), box.yMin(), box.xMax(), box.yMax(), "strap"))
+                    (box.xMin(), box.yMin(), box.xMax(), box.yMax(), "strap", level))
                 wire_count += 1
                 continue
             via = box.getBlockVia() or box.getTechVia()
@@ -169,30 +172,32 @@ def read_geometry(block, net_name, routing):
             for shape in via.getBoxes():
                 if shape.getTechLayer().getName() in routing:
                     wires[shape.getTechLayer().getName()].add(
-                        (x + shape.xMin(), y + shape.yMin(), x + shape.xMax(), y + shape.yMax(), "via metal"))
+                        (x + shape.xMin(), y + shape.yMin(), x + shape.xMax(), y + shape.yMax(), "via metal", level))
             if not cuts:
                 raise CheckError(f"{net_name}: via {via.getName()} at ({x / dbu}, {y / dbu}) has no cut")
             item = (x + min(cut.xMin() for cut in cuts), y + min(cut.yMin() for cut in cuts),
                     x + max(cut.xMax() for cut in cuts), y + max(cut.yMax() for cut in cuts),
-                    len(cuts), cuts[0].getTechLayer().getName())
+                    len(cuts), cuts[0].getTechLayer().getName(), level)
             vias[via.getBottomLayer().getName(), via.getTopLayer().getName()].add(item)
             via_count += 1
     for port in net.getBTerms():
+        level = level_of(port)
         for pin in port.getBPins():
             for box in pin.getBoxes():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() in routing:
                     wires[box.getTechLayer().getName()].add(
-                        (box.xMin(), box.yMin(), box.xMax(), box.yMax(), "block pin"))
+                        (box.xMin(), box.yMin(), box.xMax(), box.yMax(), "block pin", level))
     for terminal in net.getITerms():
         instance = terminal.getInst()
         if not instance.isPlaced():
             continue
         kind = "macro pin" if instance.getMaster().isBlock() else "cell pin"
+        level = level_of(instance)
         for pin in terminal.getMTerm().getMPins():
             for geometry in pin.getGeometry():
                 if geometry.isVia() or geometry.getTechLayer().getName() not in routing:
                     continue
-                wires[geometry.getTechLayer().getName()].add((*placed(instance, geometry), kind))
+                wires[geometry.getTechLayer().getName()].add((*placed(instance, geometry), kind, level))
     if not wire_count or not via_count:
         raise CheckError(f"{net_name}: the database holds {wire_count} straps and {via_count} vias")
     return wires, vias
@@ -222,10 +227,11 @@ def read_currents(path):
     return rows
 
 
-def judge_net(block, net, path, limits, order, factor, share, show_sizes):
+def measure_net(block, net, path, limits, factor, level_of=None):
+    """The worst segment of each routing layer and the worst via of each cut layer, by level."""
     dbu = block.getDbUnitsPerMicron()
     routing = {name for name, layer in limits.items() if layer["type"] == "ROUTING"}
-    wires, vias = read_geometry(block, net, routing)
+    wires, vias = read_geometry(block, net, routing, level_of)
     rows = read_currents(path)
     worst = {}
     cell_pins = {}
@@ -265,13 +271,14 @@ def judge_net(block, net, path, limits, order, factor, share, show_sizes):
             limit = density(limits[layer0]["limit"], width) * width
             scaled = current * factor * 1e3
             entry = (scaled / limit, f"({x0:g}, {y0:g})-({x1:g}, {y1:g}) {shape[4]}", f"{width:g} um", scaled, limit)
-            if layer0 not in table or entry[0] > table[layer0][0]:
-                table[layer0] = entry
+            key = (shape[5], layer0)
+            if key not in table or entry[0] > table[key][0]:
+                table[key] = entry
             # The solver also joins nodes across a strap; those links take the strap's length as
             # their width and say nothing of a strap family.
             across = width * dbu == max(shape[2] - shape[0], shape[3] - shape[1]) != min(shape[2] - shape[0], shape[3] - shape[1])
-            if grid and not across and ((layer0, entry[2]) not in by_size or entry[0] > by_size[layer0, entry[2]][0]):
-                by_size[layer0, entry[2]] = entry
+            if grid and not across and ((*key, entry[2]) not in by_size or entry[0] > by_size[(*key, entry[2])][0]):
+                by_size[(*key, entry[2])] = entry
             continue
 
         pair = (layer0, layer1) if (layer0, layer1) in vias else (layer1, layer0)
@@ -299,42 +306,62 @@ def judge_net(block, net, path, limits, order, factor, share, show_sizes):
         scaled = current * factor * 1e3
         centre = f"({(via[0] + via[2]) / 2 / dbu:g}, {(via[1] + via[3]) / 2 / dbu:g})"
         entry = (scaled / limit, centre, f"{via[4]} cuts", scaled, limit)
-        if layer not in worst or entry[0] > worst[layer][0]:
-            worst[layer] = entry
-        if (layer, entry[2]) not in by_size or entry[0] > by_size[layer, entry[2]][0]:
-            by_size[layer, entry[2]] = entry
+        key = (via[6], layer)
+        if key not in worst or entry[0] > worst[key][0]:
+            worst[key] = entry
+        if (*key, entry[2]) not in by_size or entry[0] > by_size[(*key, entry[2])][0]:
+            by_size[(*key, entry[2])] = entry
 
-    print(f"{net}: {len(rows)} rows of {path}, {skipped} terminal links, {len(via_currents)} vias;"
-          f" currents x{factor:g}, limit {share:.0%} of the LEF's")
-    print(f"  {'layer':<10} {'worst at':<58} {'size':>10} {'mA':>9} {'limit mA':>9} {'ratio':>6}")
+    return {"net": net, "path": path, "rows": len(rows), "skipped": skipped, "vias": len(via_currents),
+            "factor": factor, "worst": worst, "cell_pins": cell_pins, "by_size": by_size,
+            "unmatched": unmatched, "largest": largest}
+
+
+def print_net(result, order, share, show_sizes):
+    """Print a net's worst elements and say whether every judged one is within the share."""
+    net, worst, cell_pins, by_size = result["net"], result["worst"], result["cell_pins"], result["by_size"]
+    levels = sorted({key[0] for key in [*worst, *cell_pins]})
+    # Without levels the table keeps its single-level form.
+    label = (lambda level: f"{level:<13} ") if levels != [""] else (lambda level: "")
+    print(f"{net}: {result['rows']} rows of {result['path']}, {result['skipped']} terminal links,"
+          f" {result['vias']} vias; currents x{result['factor']:g}, limit {share:.0%} of the LEF's")
+    print(f"  {label('level')}{'layer':<10} {'worst at':<58} {'size':>10} {'mA':>9} {'limit mA':>9} {'ratio':>6}")
     failed = False
-    for layer in order:
-        if layer in worst:
-            ratio, where, size, scaled, limit = worst[layer]
-            mark = "  over" if ratio > share else ""
-            failed |= ratio > share
-            print(f"  {layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}{mark}")
-    for layer in order:
-        if layer in cell_pins:
-            ratio, where, size, scaled, limit = cell_pins[layer]
-            print(f"  {layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}  not judged")
+    for level in levels:
+        for layer in order:
+            if (level, layer) in worst:
+                ratio, where, size, scaled, limit = worst[level, layer]
+                mark = "  over" if ratio > share else ""
+                failed |= ratio > share
+                print(f"  {label(level)}{layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}{mark}")
+    for level in levels:
+        for layer in order:
+            if (level, layer) in cell_pins:
+                ratio, where, size, scaled, limit = cell_pins[level, layer]
+                print(f"  {label(level)}{layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}  not judged")
     if show_sizes:
         print("  by width or cut count:")
-        for layer in order:
-            for key in sorted((key for key in by_size if key[0] == layer), key=lambda key: float(key[1].split()[0])):
-                ratio, where, size, scaled, limit = by_size[key]
-                print(f"  {layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}")
-    missing = [layer for layer in worst if layer not in order]
+        for level in levels:
+            for layer in order:
+                for key in sorted((key for key in by_size if key[:2] == (level, layer)),
+                                  key=lambda key: float(key[2].split()[0])):
+                    ratio, where, size, scaled, limit = by_size[key]
+                    print(f"  {label(level)}{layer:<10} {where:<58} {size:>10} {scaled:9.4f} {limit:9.3f} {ratio:6.3f}")
+    missing = [layer for _, layer in worst if layer not in order]
     if missing:
         raise CheckError(f"layers not in the LEF: {missing}")
+    unmatched = sorted(result["unmatched"], reverse=True)
     if unmatched:
-        unmatched.sort(reverse=True)
         print(f"  {len(unmatched)} rows lie on no wire or via of {net} in the database; largest"
               f" {unmatched[0][0] * 1e3:.4f} mA: {unmatched[0][1]}")
         # A row that carries current but matches no shape means that the file and the database differ.
-        if unmatched[0][0] > 1e-3 * largest:
-            raise CheckError(f"{net}: {path} does not belong to the database")
+        if unmatched[0][0] > 1e-3 * result["largest"]:
+            raise CheckError(f"{net}: {result['path']} does not belong to the database")
     return not failed
+
+
+def judge_net(block, net, path, limits, order, factor, share, show_sizes, level_of=None):
+    return print_net(measure_net(block, net, path, limits, factor, level_of), order, share, show_sizes)
 
 
 def main():

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 fir_views = "build/mode_fir"
+fir_handoff = "build/mode_fir/handoff"
 
 [files]
 synth = "build/turmerica_bf/synth/1_synth.v"
@@ -22,7 +23,7 @@ model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 name = "mode_fir"
 lef = "$fir_views/mode_fir.lef"
 gds = "$fir_views/6_final.gds"
-lib = { slow = "$fir_views/mode_fir_slow.lib", typical = "$fir_views/mode_fir_typ.lib", fast = "$fir_views/mode_fir_fast.lib" }
+lib = { slow = "$fir_handoff/mode_fir_slow.lib", typical = "$fir_handoff/mode_fir_typ.lib", fast = "$fir_handoff/mode_fir_fast.lib" }
 
 # Decks: the release leaves the kit's extra rules out above 10,000 cells, and so does every run of
 # the top (its four partitions ran them in their own run)

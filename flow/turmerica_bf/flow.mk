@@ -31,7 +31,8 @@ top-synth:
 top-libs:
 	mkdir -p $(TOP_BUILD)/lib
 	for lib in $(TOP_LIBS); do \
-	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $(TOP_KIT)/lib/$$(basename $$lib) > $$lib || exit 1; \
+	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $(TOP_KIT)/lib/$$(basename $$lib) > $$lib.new || exit 1; \
+	  $(call replace_changed,$$lib); \
 	done
 
 top-views:
@@ -192,40 +193,49 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 # Hand-off views
-# As for the partition, the timing views read the flow constraints without the driving cell and
-# without the scan enable's multicycle paths, each corner in a session of its own.
-TOP_VIEW_DIR := $(TOP_BUILD)/views
-HANDOFF := build/handoff
-
-.PHONY: top-abstract handoff
-
 # The timing views leave out the input driving cell, the output load and the scan enable's
 # multicycle path, and time the AXI ports against clk_core: a clock generated inside the block has
 # no arcs in a timing model, so with bus_clk the AXI ports would have none. With the 20 fF load
 # in place, the model's output delays held it once in their base and again in their load tables.
-top-abstract: top-final
+# They are written from the layout timed on the partition's hand-off views, each corner in a
+# session of its own, and each check arc is taken from the derated timing (see timing_view.tcl).
+TOP_VIEW_DIR ?= $(TOP_BUILD)/views
+TOP_VIEW_LIBS ?= $(TOP_BUILD)
+TOP_VIEW_SDC = $(addprefix $(TOP_VIEW_DIR)/,$(notdir $(TOP_SDC)))
+HANDOFF := build/handoff
+
+.PHONY: top-abstract top-timing-views handoff
+
+top-abstract: top-final top-timing-views
+	@$(TOP_STAGE) $(TOP_BUILD)/turmerica_bf.lef $(TOP_BUILD)/logs/6_abstract.log \
+	  $(TOP_BUILD)/6_final.odb $(TOP_COMMON) flow/scripts/abstract.tcl -- \
+	  $(TOP_OPENROAD) flow/scripts/abstract.tcl
+
+top-timing-views: top-final fir-handoff-views
 	mkdir -p $(TOP_VIEW_DIR)
 	for sdc in $(TOP_SDC); do \
 	  sed -e '/set_driving_cell/d' -e '/set_load/d' -e '/set_multicycle_path.*scan_en/d' \
 	    -e 's/^set bus_clock_divided 1/set bus_clock_divided 0/' -e 's/^set axi_clock bus_clk/set axi_clock core_clk/' \
-	    $$sdc > $(TOP_VIEW_DIR)/$$(basename $$sdc) || exit 1; \
+	    $$sdc > $(TOP_VIEW_DIR)/$$(basename $$sdc).new || exit 1; \
+	  $(call replace_changed,$(TOP_VIEW_DIR)/$$(basename $$sdc)); \
 	done
-	@$(TOP_STAGE) $(TOP_BUILD)/turmerica_bf.lef $(TOP_BUILD)/logs/6_abstract.log \
-	  $(TOP_BUILD)/6_final.odb $(TOP_COMMON) flow/scripts/abstract.tcl -- \
-	  $(TOP_OPENROAD) flow/scripts/abstract.tcl
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
-	  $(TOP_STAGE) $(TOP_BUILD)/turmerica_bf_$$corner.lib $(TOP_BUILD)/logs/6_timing_model_$$corner.log \
-	    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_$$corner_name.spef $(wildcard $(TOP_VIEW_DIR)/*.sdc) $(TOP_COMMON) \
-	    flow/scripts/timing_model.tcl -- \
-	    env CORNER=$$corner $(TOP_OPENROAD) flow/scripts/timing_model.tcl || exit 1; \
+	  $(TOP_STAGE) $(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib $(TOP_VIEW_LIBS)/logs/6_timing_view_$$corner.log \
+	    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_$$corner_name.spef $(TOP_VIEW_SDC) $(TOP_LIBS) \
+	    $(FIR_HANDOFF)/mode_fir_$$corner.lib $(TOP_COMMON) flow/scripts/timing_view.tcl -- \
+	    env CORNER=$$corner VIEW_SDC=$(TOP_VIEW_DIR)/flow.sdc VIEW_LIB=$(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib \
+	    DESIGN=turmerica_bf MODE_FIR_VIEWS=$(FIR_HANDOFF) openroad -no_init -threads $(TOP_THREADS) -exit \
+	    flow/scripts/timing_view.tcl || exit 1; \
 	done
 
 handoff: top-gds top-abstract
 	mkdir -p $(HANDOFF)
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/turmerica_bf.gds
 	cp $(TOP_BUILD)/turmerica_bf.lef $(HANDOFF)/
-	for corner in slow typ fast; do cp $(TOP_BUILD)/turmerica_bf_$$corner.lib $(HANDOFF)/ || exit 1; done
+	for corner in slow typ fast; do \
+	  cp $(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib $(FIR_HANDOFF)/mode_fir_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/turmerica_bf.v
 	cp $(MODE_FIR_VIEWS)/6_final.v $(HANDOFF)/mode_fir.v
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \

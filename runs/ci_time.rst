@@ -1,0 +1,112 @@
+Landing checks in lanes
+=======================
+
+``make ci`` ran its nine steps one after another. On a clean clone of commit ``1b1d767`` the
+whole ``.ci/run`` took 1,610 s (27 minutes) on the 15-core machine, against an aim of 20
+minutes. The two sign-off runs with coverage and mutants made up 81% of it.
+
+Only two pairs of steps depend on each other: ``early_fir`` reads the placed database of
+``fir_flow``, and ``early_top`` the netlist of ``top_synth``. The sign-off runs read the sources
+alone, and every flow step writes its own build folder. None of the steps keeps the machine busy
+by itself. ``signoff_fir`` needs 4,010 s of CPU (measured in the run below) and took 809 s alone
+on the machine, so it used about five cores on average. Its mutants group ends on a chain that
+runs one mutant at a time: a mutant that passes every bench run and is then proved equivalent is
+replaced by a new draw, which runs the bench again (mutants 108, 110 and 111 of the partition,
+from 534 s to 807 s). The flow steps use about one core each.
+
+We now run the steps in three lanes side by side. ``scripts/ci_steps.sh`` takes
+``lane:name=command`` and runs each lane's steps in order, and it logs each step's CPU time beside
+its clock time. The
+partition's sign-off run has a lane of its own with 8 jobs, the top's has one with 6 jobs (8
+before), and the third lane holds the model tests, lock, four-state check and both flow steps
+with their early sign-off runs. The commands and the groups that they check are unchanged, apart
+from the top's job count. ``make signoff`` gives no lanes, so its steps still run one after
+another.
+
+Run
+---
+
+A clean clone of commit ``d8223f4`` with the two changed files, an empty ``HOME`` and
+``.ci/run`` passed every step. Other runs shared the machine, so it was held to three cores
+(``taskset -c 12,13,14``), and its clock times do not show the 15-core case:
+
+::
+
+  ci: 9 passed, 0 failed, 2706 s
+
+The mutants verdicts are those of the 15-core run: survivors 7, 8 and 21 (all modules) and 105
+and 111 (control) in the partition, and 4, 13 and 29 and 92, 93 and 94 in the top. The steps
+used 7,698 s of CPU together, 95% of the three cores over the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Before, one after another, 15 cores (s)
+     - Lanes, 3 cores (s)
+     - CPU (s)
+   * - ``signoff_fir``
+     - fir
+     - 809
+     - 2,706
+     - 4,010
+   * - ``signoff_top``
+     - top
+     - 492
+     - 2,520
+     - 3,247
+   * - ``model``
+     - flow
+     - 4
+     - 8
+     - 4
+   * - ``lock``
+     - flow
+     - 1
+     - 3
+     - 1
+   * - ``four_state``
+     - flow
+     - 7
+     - 38
+     - 7
+   * - ``fir_flow``
+     - flow
+     - 124
+     - 446
+     - 126
+   * - ``early_fir``
+     - flow
+     - 39
+     - 209
+     - 79
+   * - ``top_synth``
+     - flow
+     - 54
+     - 274
+     - 58
+   * - ``early_top``
+     - flow
+     - 80
+     - 438
+     - 166
+   * - whole run
+     -
+     - 1,610
+     - 2,706
+     - 7,698
+
+Expected time on 15 cores
+-------------------------
+
+The partition's sign-off step took 809 s with nothing beside it, and the whole CPU time spread over
+15 cores is 513 s. The lanes' average demand, each step's CPU over its time alone, adds up to about
+13 cores (5 for the partition, 6.6 for the top, 1.4 for the flow lane), so they fit beside each
+other except in the first two minutes, when both sign-off runs build their benches. We therefore
+expect about 14 to 16 minutes. This is an estimate: the lanes have not been run on the whole
+machine, and the top's 6 jobs are not measured either.
+
+The partition's mutants group is now the whole critical path. The bench's twelve runs take 46 s
+together, and sign-off notes that over 40 s it slows gatesim and mutants, so a faster bench is
+the next lever. It was not pulled here because it changes the bench.
