@@ -1497,6 +1497,25 @@ module turmerica_bf_tb;
       turmerica_fault_pkg::coupling_bit[index]       = $urandom_range(macro_width(index) - 1, 0);
     endfunction
 
+    // The trigger is the aggressor's checkerboard word for 0, which the solid pass never writes, and
+    // the victim above it is forced to the complement of its own background bit. The descending w0
+    // reaches the victim before the aggressor, so only the closing r0 of the checkerboard pass can
+    // find the fault.
+    function automatic void inject_pattern(int index);
+      int aggressor;
+      int victim;
+      int position;
+      aggressor = $urandom_range(254, 0);
+      victim    = $urandom_range(255, aggressor + 1);
+      position  = $urandom_range(macro_width(index) - 1, 0);
+      turmerica_fault_pkg::pattern_enable[index]    = 1'b1;
+      turmerica_fault_pkg::pattern_aggressor[index] = aggressor;
+      turmerica_fault_pkg::pattern_victim[index]    = victim;
+      turmerica_fault_pkg::pattern_bit[index]       = position;
+      turmerica_fault_pkg::pattern_value[index]     = (position % 2) != (victim % 2);
+      turmerica_fault_pkg::pattern_word[index]      = (aggressor % 2) ? {4{16'hAAAA}} : {4{16'h5555}};
+    endfunction
+
     task automatic test_bist();
       logic [383:0] instants [$];
       logic [17:0] faults;
@@ -1534,6 +1553,11 @@ module turmerica_bf_tb;
       for (int i = 0; i < 18; i++) inject_coupling(i);
       run_bist(18'h3FFFF, 1'b0, "BIST with a coupling fault in every macro");
       turmerica_fault_pkg::coupling_enable = '0;
+
+      // Pattern faults
+      for (int i = 0; i < 18; i++) inject_pattern(i);
+      run_bist(18'h3FFFF, 1'b0, "BIST with a pattern fault in every macro");
+      turmerica_fault_pkg::pattern_enable = '0;
       run_bist(18'h0, 1'b0, "BIST after the faults are gone");
 
       // The history holds the BIST pattern, which the first shot must not see

@@ -1,4 +1,4 @@
-// Stuck cells and coupling faults injected into the SRAM models, one of each per macro at most
+// Stuck cells, coupling and pattern faults injected into the SRAM models, one of each per macro at most
 
 `timescale 1ns/1ps
 
@@ -16,6 +16,15 @@ package turmerica_fault_pkg;
   int        coupling_aggressor [18];
   int        coupling_victim [18];
   int        coupling_bit [18];
+
+  // A pattern fault forces the victim's bit to a fixed value whenever a write leaves one exact
+  // word in the aggressor
+  bit [17:0]   pattern_enable = '0;
+  int          pattern_aggressor [18];
+  int          pattern_victim [18];
+  int          pattern_bit [18];
+  bit          pattern_value [18];
+  logic [63:0] pattern_word [18];
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin

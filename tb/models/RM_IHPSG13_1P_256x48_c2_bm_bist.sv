@@ -1,4 +1,4 @@
-// Behavioural model of the kit's 256x48 SRAM with stuck-cell and coupling faults for the bench
+// Behavioural model of the kit's 256x48 SRAM with stuck-cell, coupling and pattern faults for the bench
 
 `timescale 1ns/1ps
 
@@ -56,12 +56,22 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     return !old_word[position] && new_word[position];
   endfunction
 
+  function automatic bit pattern_hit(input [7:0] address, input [47:0] new_word);
+    return index >= 0 && turmerica_fault_pkg::pattern_enable[index] &&
+           int'(address) == turmerica_fault_pkg::pattern_aggressor[index] &&
+           new_word == turmerica_fault_pkg::pattern_word[index][47:0];
+  endfunction
+
   // Write-through returns the merged word, as the kit's model does
   always @(posedge clk) begin
     if (men && wen) begin
       memory[addr] <= (memory[addr] & ~bm) | (din & bm);
       if (couples(addr, memory[addr], (memory[addr] & ~bm) | (din & bm))) begin
         memory[turmerica_fault_pkg::coupling_victim[index]][turmerica_fault_pkg::coupling_bit[index]] <= 1'b1;
+      end
+      if (pattern_hit(addr, (memory[addr] & ~bm) | (din & bm))) begin
+        memory[turmerica_fault_pkg::pattern_victim[index]][turmerica_fault_pkg::pattern_bit[index]] <=
+          turmerica_fault_pkg::pattern_value[index];
       end
       if (ren) begin
         read_data <= stored(addr, (memory[addr] & ~bm) | (din & bm));
