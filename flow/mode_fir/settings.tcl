@@ -91,6 +91,15 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
 set clock_load_buffer sg13g2_buf_16
 set stray_sink_um 200.0
+# Tree branches longer than 600 um get repeaters. Branches more than the window ahead of the
+# latest registers (slow) get delay buffers, one buffer's delay at a time.
+set clock_repeater sg13g2_buf_16
+set clock_repeater_um 600.0
+set clock_balance_clock core_clk
+set clock_balance_window 0.22
+set clock_balance_passes 5
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_step 0.07
 set cluster_size 8
 set cluster_diameter 100
 set buffer_distance 100

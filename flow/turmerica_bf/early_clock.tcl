@@ -48,11 +48,28 @@ foreach iterm [$trunk_net getITerms] {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Latencies at the slow corner
+# A pin's arrival property is the worst over both corners, so the registers' mean and the
+# buffers' arrivals are read per corner from the arrival paths, the way the port budgets count
+# them (the mean of early and late). The paths give seconds.
+proc slow_latency {vertex edge} {
+  set times {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge min] {
+    if {[lrange $key 0 1] eq {core_clk slow}} { lappend times $time }
+  }
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    if {[lrange $key 0 1] eq {core_clk slow}} { lappend times $time }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
 set latencies {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "direction == input && is_clock"] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && ![string match *INF* $arrival]} {
-    lappend latencies $arrival
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  if {[dict exists $corners slow]} {
+    lappend latencies [expr {[dict get $corners slow] * 1e9}]
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -65,8 +82,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [$inst findITerm X]
-  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-  if {$arrival eq "" || [string match *INF* $arrival]} {
+  set arrival [slow_latency [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+  if {$arrival eq ""} {
     continue
   }
   lassign [$output getAvgXY] found x y

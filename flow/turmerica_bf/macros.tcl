@@ -26,7 +26,7 @@ set spine_west [expr {$partition_width}]
 set spine_east [expr {$die_width - $partition_width}]
 
 # Keep-out
-# The sensor keep-out takes its share of the die, about 900 um wide and centred in the band
+# The sensor keep-out takes its share of the die (4%), 756 um wide by 359 um, centred in the band
 # about a third of the way in from the west edge. Its width is a whole number of TopMetal1
 # pitches and its edges lie midway between two straps, so that no strap is cut short beside it.
 # It holds no cells and no wiring below TopMetal2, so its rows are removed and every layer up to

@@ -1,0 +1,111 @@
+Repair with each corner's own latency
+=====================================
+
+The flow's stages load the slow and the fast corner in one session, so that each repair protects
+both. The bus clock is generated on the output of its gate, and the timer keeps one source
+latency for a generated clock per mode, not per corner: with both corners in one mode, both took
+the fast corner's. On the committed clock tree stage's database the bus registers' capture clock
+read a source latency of 1.255 ns at slow, against 2.693 ns with the slow corner alone, so the
+flow's repairs saw misses that no corner has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``4_cts.odb``, flow constraints
+     - Setup WNS slow (ns)
+     - Hold WNS slow (ns)
+     - Hold WNS fast (ns)
+   * - both corners in one session
+     - -0.041
+     - -0.486
+     - -1.178
+   * - one corner a session
+     - +0.007
+     - +0.117
+     - -0.044
+
+Attempts
+--------
+
+1. One mode for each corner (``define_scene -mode``, each mode with its own copy of the
+   constraints). The timer then timed only the scene defined last and gave the others infinite
+   slack, whichever order they were defined in, so no repair can use it.
+2. The flow's constraints without the generated clock. The bus registers were timed on
+   ``core_clk`` through their gate, which the timer propagates per corner, and paths between bus
+   registers, and between them and the AXI ports, got two core cycles by a multicycle path, as
+   the bus clock gives them in the sign-off modes. The gate passes every second pulse because its
+   enable, ``bus_phase``, alternates every cycle outside the bus reset, which the testbench checks
+   on every run (``bus_phase did not alternate``); the sign-off modes keep the generated clock.
+   With these constraints one session gave the same latencies as one corner alone. On the
+   committed placement, with the clock tree of ``runs/clock_tree_balance.rst``, the clock tree
+   stage ended with no miss at either corner:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Clock tree stage of the top
+        - Setup WNS slow (ns)
+        - Hold WNS slow / fast (ns)
+        - Hold buffers
+        - Cell area (um2)
+      * - committed flow
+        - -0.041
+        - -0.486 / -1.215
+        - 1,287 (21,016 um2)
+        - 825,643
+      * - per-corner constraints and the balanced tree
+        - +0.236
+        - +0.127 / +0.040
+        - 804 (13,129 um2)
+        - 819,740
+
+   The timer did not carry these constraints through the flow, though. The bus clock's larger
+   setup uncertainty (0.452 ns) set on the bus registers' clock pins left every slack infinite
+   after the first repair, and the bus clock gates named as cells in the multicycle paths made
+   timing-driven global placement stop with ``RSZ-1008 FixedDelay conversion out of range``.
+   With the gates named by their enable pins and the core clock's uncertainty kept, global
+   placement passed in three runs on 3 and 6 threads, and stopped with the same error on the
+   whole build at 12 threads (and once at 6). A stage that fails by thread count cannot be in
+   the flow, so these constraints were taken out again and the flow keeps the generated clock.
+
+The miss therefore stays open. In the flow's clock tree stage on the top built again from its
+floorplan, with the generated clock, repair left setup at -0.088 ns and hold at -0.242 ns (slow)
+and -1.019 ns (fast), with 985 hold buffers (16,085 um2). The clock tree stage now picks the map SRAMs' tap on the slow
+corner's latencies, read per corner from the arrival paths, which was the one place where the
+mixed latency steered the tree itself (``runs/clock_tree_balance.rst``). The next step is a
+repair per corner in sessions of their own, as the ECO hold round already does against the
+shift constraints.
+
+Hold buffers by stage
+---------------------
+
+Counted by name (``hold*``) in each stage's database of the committed flow; every stage of
+the top but the ECO hold round repaired with the mixed latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top: hold buffers, cell area (um2)
+     - Partition: hold buffers, cell area (um2)
+   * - placement
+     - 0, 722,291
+     - 0, 303,627
+   * - clock tree
+     - 1,287, 825,643
+     - 73, 327,780
+   * - global route
+     - 1,636, 834,760
+     - 111, 330,673
+   * - routed, first ECO
+     - 1,684, 835,845
+     - 111, 330,673
+   * - second ECO round (hold, then setup)
+     - 1,716, 837,068
+     -
+   * - final
+     - 1,716, 837,122
+     - 111, 330,673
+
+The partition has no generated clock, so its flow times each corner with its own latency
+already.
