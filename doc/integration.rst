@@ -185,6 +185,29 @@ through five VDD and five VSS taps on TopMetal2 on the north edge, which must fa
 ring. The acquisition pins are on the west edge, and AXI, shot control, clock, reset and test pins
 on the south edge, with the clock and reset pins at the vertical spine.
 
+Supply
+------
+
+The block takes ``VDD`` (1.2 V) and ``VSS`` only through its ten TopMetal2 taps on the north edge,
+each 40 um wide and 20 um deep at the die edge (y 2,111.92 to 2,131.92 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tap centres, x (um)
+   * - ``VDD``
+     - 312.48, 917.28, 1,622.88, 2,227.68, 2,832.48
+   * - ``VSS``
+     - 362.88, 967.68, 1,572.48, 2,278.08, 2,882.88
+
+At 1.25 times peak power (173.4 mW at the workload, typical corner) the block draws 181 mA, about
+36 mA a tap; the most loaded tap carries 38.0 mA (``VSS`` at x 2,278.08). From the taps the static
+drop through both levels is 0.70% on ``VDD`` and 0.68% on ``VSS`` at that power, worst in
+``u_fir2``, so of the specification's 2% the block uses 0.70% and leaves 1.30% to the chip's grid
+up to the taps. Every strap and via of both levels stays within 0.430 of 60% of the technology
+LEF's DC limit at that current (``make check-grid-merged``, ``runs/merged_grid.rst``).
+
 Test
 ----
 

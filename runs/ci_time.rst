@@ -110,3 +110,22 @@ machine, and the top's 6 jobs are not measured either.
 The partition's mutants group is now the whole critical path. The bench's twelve runs take 46 s
 together, and sign-off notes that over 40 s it slows gatesim and mutants, so a faster bench is
 the next lever. It was not pulled here because it changes the bench.
+
+On the whole machine
+--------------------
+
+A clean clone of commit ``4bbb275`` then ran ``.ci/run`` with an empty ``HOME`` on all 15 cores,
+while a sign-off run of the top (10 jobs) and a build of the top's layout (12 threads, at low
+priority) shared the machine:
+
+::
+
+  --- fir_flow: pass (254 s, 390 s CPU)
+  --- early_fir: pass (62 s, 97 s CPU)
+  --- early_top: pass (133 s, 191 s CPU)
+  --- signoff_top: pass (816 s, 3445 s CPU)
+  --- signoff_fir: pass (1030 s, 4440 s CPU)
+  ci: 9 passed, 0 failed, 1030 s
+
+The run took 17 minutes, within the 20 aimed at, with the partition's sign-off step the whole
+critical path as expected. On an idle machine it has not been timed.
