@@ -225,6 +225,34 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - not run
      - unchanged
      - turmerica_bf_views
+   * - ``turmerica_bf``, clock tree stage with the balanced tree and the flow constraints on
+       ``core_clk`` (trial on the committed placement)
+     - clock tree
+     - +0.236
+     - 0
+     - +0.040 (fast)
+     - not run
+     - not run
+     - 819,740 um2 of cells, 804 hold buffers
+     - clock_tree_balance, repair_per_corner
+   * - ``mode_fir``, built again by the flow of ``4bbb275`` (balanced clock tree)
+     - routed, flow's extraction (not signed off)
+     - +0.498
+     - 0
+     - +0.055 (fast)
+     - 0
+     - not run
+     - 58%
+     - clock_tree_balance
+   * - both levels, sign-off again with the bench's pattern fault and the partition's hand-off views
+     - sign-off (partition PASS; top 27 groups pass, ``drc``, ``lvs``, ``levels`` open by run order)
+     - +0.450 / +0.106
+     - 0
+     - +0.036 / +0.035
+     - 0
+     - partition 0; top open
+     - the signed-off layouts
+     - signoff_rerun
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 
