@@ -262,6 +262,25 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0 at both levels
      - 331,217 / 840,209 um2 of cells; 110 / 1,512 hold buffers
      - signoff_rebuild
+   * - ``turmerica_bf``, clock tree stage with the repair constraints (attempt 4, trial on the
+       committed placement, 4 threads)
+     - clock tree
+     - +0.132
+     - 0
+     - +0.033 (fast)
+     - not run
+     - not run
+     - 814,876 um2 of cells, 602 hold buffers
+     - repair_per_corner
+   * - ``turmerica_bf``, global-route stage on it (same trial)
+     - global route
+     - +0.126
+     - 0
+     - -0.011 (fast)
+     - 0
+     - not run
+     - 830,130 um2 of cells, 963 hold buffers
+     - repair_per_corner
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

@@ -202,6 +202,11 @@ changes the top's clock tree stage and so its layout from there on, and the sign
 built without it. On the final layout the committed flow's tap already passes (0.781 and 0.363
 ns), with 13 ps to spare at fast.
 
+The same choice is part of the repair-constraints patch (``runs/repair_per_corner.rst``, attempt
+4, ``runs/trials/repair_per_corner/flow.patch``). Its clock tree stage, run on the committed
+placement (scratch, 4 threads), chose the same two taps in the same three passes and gave a lead
+of 0.963 ns (slow) and 0.453 ns (fast), with the registers' spread at 0.628 and 0.437 ns.
+
 What is not done yet
 --------------------
 

@@ -163,8 +163,164 @@ route around the repair. Timed in sessions of one corner:
 The first hold session (``shift``, both corners) found 315 endpoints and stopped in the
 incremental global route with ``GRT-0183 Net net18715: heap underflow during 3D maze routing``,
 an error that ``signoff help closing`` reports on clock nets with non-default rules (whether
-``net18715`` is one was not checked); the sessions after it were not run. The global-route stage's hold repair per corner therefore stays untried
-beyond that point.
+``net18715`` is one was not checked); the sessions after it were not run.
+
+Sessions of one corner or one mode at the global-route stage
+------------------------------------------------------------
+
+The same three kinds of session were then run at the global-route stage in the flow's own order
+(a full global route in the session, the repair, then an incremental route around it), on the
+database of the last row above, 4 threads. ``net18715`` is a signal net of a new hold buffer
+(``hold18720``) with no non-default rule; in this order no session stopped. Timed in sessions of
+one corner on the databases' global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, from the setup-only database
+     - Hold buffers
+     - func setup, slow
+     - func hold, slow / fast
+     - shift hold, slow / fast
+   * - ``shift`` on both corners
+     - 1,111
+     - -0.771
+     - +0.116 / -0.111
+     - +0.116 / +0.003
+   * - flow constraints, fast corner alone
+     - 1,119
+     - -0.743
+     - +0.116 / +0.003
+     - +0.116 / +0.003
+   * - the same, then the slow corner alone
+     - 1,119
+     - -0.829
+     - +0.067 / -0.147
+     - +0.067 / -0.147
+
+Each kind of session is blind to a check that another one needs: the ``shift`` session does not
+time the functional D paths, and the fast session does not time setup at slow. Both put hold
+buffers into the middle of the crossbar's carry tree (``hold19578`` and ``hold19579``, 0.73 and
+0.61 ns at slow, on ``u_engine.u_crossbar.gen_mac[2].u_mac.total[18]``, -0.77 ns) and one at the
+core reset sequencer's output (``hold19644``, 0.69 ns in front of every recovery path). A session
+of one corner also routes the whole layout again, and its routes differ from those that the
+database keeps: the slow session's own report read setup -0.829 ns before it repaired anything.
+Sessions of their own therefore cannot stand in for one session that sees both corners.
+
+Attempt 4: repair constraints that keep each corner's latency
+-------------------------------------------------------------
+
+Attempt 2's constraints, with the bus registers on ``core_clk``, gave every corner its own
+latency in one session; they failed only in timing-driven global placement (``RSZ-1008``) and on
+the bus clock's uncertainty set on pins. Attempt 4 keeps the flow constraints for floorplan and
+placement and gives the repairs constraints of their own, ``constraints/turmerica_bf/repair.sdc``
+(in ``runs/trials/repair_per_corner/``):
+
+- ``bus_clock_divided 0``: the bus registers are timed on ``core_clk`` through their gate, with
+  the core clock's uncertainty, and no generated clock is left to mix the corners;
+- the 103 bus registers and the four clock gates of the AXI block are found by walking the bus
+  clock gate's output net through the tree, and get two core cycles (setup 2, hold 1) between
+  each other and from and to the AXI ports, as ``bus_clk`` gives them;
+- the AXI ports are timed from the core clock's mean arrival, as the shift mode times them. A
+  first version timed them from a bus register's clock pin, as ``at_mean_arrival`` does for
+  ``bus_clk``; their hold then read 0.27 ns worse than in the functional mode, since the timer
+  gives an input's reference pin no reconvergence credit on a plain clock and does on the
+  generated one (``u_axi.ar_addr[3]``: -0.219 ns against +0.046 ns). From the core clock's mean
+  their hold is the shift mode's, which is tighter than the functional mode's, so the flow
+  constraints' 0.2 ns of extra AXI input hold margin, which stands for the shift mode there, is
+  left out.
+
+On the setup-only global-route database above, both corners in one session under these
+constraints read what each corner alone reads under the sign-off's ``func`` constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, ``5_1`` setup-only database
+     - Setup WNS slow
+     - Hold WNS / TNS slow
+     - Hold WNS / TNS fast
+   * - flow constraints, both corners
+     - +0.157
+     - -0.811 / -40.7
+     - -1.326 / -197.5
+   * - ``func``, each corner alone
+     - +0.157
+     - -0.229 / -0.565
+     - -0.467 / -7.103
+   * - repair constraints, both corners
+     - +0.157
+     - -0.229 / -0.565
+     - -0.467 / -7.105
+
+One hold session under them at that stage (both corners, 4 threads) found 343 endpoints and left
+setup where the session's own route had it (-0.070 ns) and hold at +0.116 ns (slow) and
++0.003 ns (fast) in every mode, timed one corner at a time, with 397 more hold buffers (1,111);
+the ``shift`` session, timed the same way, had ended at -0.771 ns.
+
+The flow change (``runs/trials/repair_per_corner/flow.patch``) reads the repair constraints in
+every repair stage of the top: the clock tree stage from its start, the global-route stage, the
+first ECO stage, the ECO setup rounds and the slew ECO (the ECO hold round keeps the ``shift``
+constraints, for the paths of test mode). The partition has no generated clock and keeps its flow
+constraints. The patch also chooses the map SRAMs' tap again until the choice stays the same
+(``runs/clock_tree_balance.rst``). Its clock tree and global-route stages were run on the
+committed placement of the top (scratch copy, 4 threads; the committed layouts were built with
+12), and each result timed one corner at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold buffers
+     - Cell area (um2)
+     - func setup, slow
+     - func hold, slow / fast
+     - shift hold, slow / fast
+     - bist hold, slow / fast
+   * - clock tree, committed flow
+     - 985
+     - 820,637
+     - +0.052
+     - +0.077 / +0.018
+     - +0.077 / +0.018
+     - +0.077 / +0.018
+   * - clock tree, repair constraints
+     - 602
+     - 814,876
+     - +0.132
+     - +0.050 / +0.033
+     - +0.050 / +0.033
+     - +0.050 / +0.033
+   * - global route, committed flow
+     - 1,466
+     - 836,992
+     - -0.035
+     - +0.090 / -0.011
+     - +0.090 / -0.011
+     - +0.090 / -0.011
+   * - global route, repair constraints
+     - 963
+     - 830,130
+     - +0.126
+     - +0.075 / -0.011
+     - +0.075 / -0.011
+     - +0.075 / -0.011
+
+The clock tree stage's own report on the built tree read hold -0.228 ns (slow) and -0.303 ns
+(fast), against -1.422 and -1.357 ns in the committed flow's two-corner session (its log,
+``tree built``), and it inserted 602 hold buffers; after repair its own report read +0.050 and
++0.033 ns, where the committed stage's read -0.242 and -1.019 ns for misses that neither corner
+has. At the global-route stage 503 fewer hold buffers and 6,862 um2 less area stand
+than in the committed flow, setup is 161 ps better, and global routing has no overflow (26.40%
+usage against 26.55%). The one fast hold miss left (-0.011 ns, ``u_engine.u_map.sram_din[103]``'s
+scan input) is the committed flow's too, which its ECO hold round mends. The SRAM lead at the
+clock tree stage is 0.963 ns (slow) and 0.453 ns (fast), against 0.701 and 0.306 ns, and the
+registers' spread 0.628 and 0.437 ns, against 0.610 and 0.437 ns.
+
+These figures are from scratch runs at 4 threads, not from the committed flow: the patch changes
+the top from its floorplan on (its settings and constraints are inputs of every stage) and the
+partition's stages from the clock tree on, so the signed-off layouts would have to be built and
+signed off again with it. That rebuild is not done.
 
 Hold buffers by stage
 ---------------------

@@ -1,0 +1,14 @@
+# Timing of one mode at one corner on a placed database, one corner loaded as sign-off loads it
+# Run from the repository: env DESIGN=turmerica_bf ODB=<stage>.odb MODE=func|bist|shift CORNER=slow|fast openroad -no_init -threads 1 -exit runs/trials/repair_per_corner/corner_timing_placement.tcl
+source flow/scripts/common.tcl
+set corner $::env(CORNER)
+foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+read_db $build_dir/$::env(ODB)
+read_rc $corner
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc [dict get $mode_sdc_files $::env(MODE)]
+set holds 0
+foreach inst [[ord::get_db_block] getInsts] { if {[string match hold* [$inst getName]]} { incr holds } }
+puts [format "CT %s %s %s: setup WNS %.3f TNS %.3f; hold WNS %.3f TNS %.3f; hold buffers %d" $::env(ODB) $::env(MODE) $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min] $holds]

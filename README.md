@@ -74,19 +74,23 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
   (earliest) and the register file's read registers (latest); signoff/pending and
   `runs/clock_tree_balance.rst` give the figures and cause.
 - The flow's two-corner sessions still time the divided bus clock with one corner's source
-  latency, so its stages repair hold misses on `bus_clk` (down to -1.22 ns in the ECO rounds'
-  reports) that neither corner has. Two fixes failed in the timer; a third, the clock tree
-  stage's hold repair in three sessions of its own (`shift` on both corners, then `func` on each
-  corner alone), met the 0.05 ns margin in every mode with 714 hold buffers instead of 985 and
-  setup 78 ps better, on placement estimates (`runs/repair_per_corner.rst`). It is not in the
-  committed flow, since it changes the signed-off top, and the global-route stage (481 more hold
-  buffers) has not been tried. The top's hold buffers fell from 1,716 to 1,512 with the new clock
-  tree, but some of them still serve those misses.
+  latency, so its stages repair hold misses on `bus_clk` that neither corner has: the committed
+  clock tree stage's own report reads hold -0.242 ns (slow) and -1.019 ns (fast) after repair,
+  where each corner alone reads +0.077 and +0.018 ns. Sessions of one corner or one mode were
+  tried at both repair stages and cannot serve: each is blind to a check that another needs
+  (runs/repair_per_corner.rst). A fourth attempt gives the repairs constraints of their own,
+  with the bus registers on `core_clk` through their gate and two core cycles where `bus_clk`
+  gives them, under which both corners in one session read what each corner alone reads. Run on
+  the committed placement (scratch, 4 threads), its clock tree stage leaves 602 hold buffers
+  instead of 985 and its global-route stage 963 instead of 1,466, with 6,862 um2 less area and
+  setup 161 ps better at global route. It is in `runs/trials/repair_per_corner/flow.patch`, not
+  in the committed flow: it changes the top from its floorplan on, and the layouts have not been
+  built and signed off with it.
 - The SRAM tap of the top's clock tree stage is chosen while its column buffer still loads the
   trunk, which holds the registers' mean 0.3 ns late at that moment. The lead passes on the final
   layout (0.363 ns at fast against 0.35) with 13 ps to spare; choosing the tap again once the buffer
-  has moved gave 0.455 ns at the stage (`runs/clock_tree_balance.rst`), but is not in the committed
-  flow, since it would change the signed-off top.
+  has moved gave 0.455 ns at the stage (`runs/clock_tree_balance.rst`), and 0.453 ns together with
+  the repair constraints above; it is part of the same patch, not of the committed flow.
 - Ten mutants that survive the bench (3 of 30 and 2 of 20 at the top, 3 of 30 and 2 of 20 in the
   partition) change nothing that the specification defines at the ports (`runs/mutants.rst`,
   read from the RTL, not proved); both levels pass the specification's thresholds.
