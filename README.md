@@ -130,7 +130,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks (what `.ci/run` calls): model tests, lock, both benches, coverage and mutants, the four-state reset check, the partition flow through scan stitching with its checks, early sign-off of both levels, top synthesis |
+| `make ci` | the landing checks (what `.ci/run` calls): model tests, lock, both benches, coverage and mutants, the four-state reset check, the build comparison's own test, the partition flow through scan stitching with its checks, early sign-off of both levels, top synthesis |
 | `make signoff` | both levels from their sources to GDS and the hand-off set, `signoff run` of each level and every own check below; the partition's sign-off and checks run beside the top's build |
 | `make model-test`, `make cases` | reference model self-checks, regenerate `tests/cases` |
 | `make fir-place`, `make fir-eco`, `make fir-final`, `make fir-gds`, `make fir-views` | partition to placement, the routed layout's timing ECO, fill and extraction, GDS, abstract and per-corner Liberty |
@@ -145,6 +145,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `make handoff` | the hand-off set in `build/handoff`: both levels' GDS, abstract, Liberty per corner, netlists without and with physical cells, SPEF per corner, and each mode's SDC written out whole (`doc/integration.rst`) |
 | `make current-fir`, `make current-top`, `make handoff-reports` | each level's current density on its sign-off currents, and the IR and EM reports of both levels and the merged grid in `build/handoff/reports` |
 | `make top-picture` | the picture of the routed top above, from its GDS |
+| `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
 The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `086779b` it passed all 9 steps in 15 minutes while smaller layout runs shared the machine (17 minutes on `4bbb275` beside a sign-off run and a layout build, `runs/ci_time.rst`).
