@@ -317,10 +317,16 @@ scan input) is the committed flow's too, which its ECO hold round mends. The SRA
 clock tree stage is 0.963 ns (slow) and 0.453 ns (fast), against 0.701 and 0.306 ns, and the
 registers' spread 0.628 and 0.437 ns, against 0.610 and 0.437 ns.
 
-These figures are from scratch runs at 4 threads, not from the committed flow: the patch changes
-the top from its floorplan on (its settings and constraints are inputs of every stage) and the
-partition's stages from the clock tree on, so the signed-off layouts would have to be built and
-signed off again with it. That rebuild is not done.
+These figures are from scratch runs at 4 threads. A build of the whole patched flow at the
+flow's own 12 threads, from the same sources, gave a clock tree database byte for byte that of the
+4-thread run and the same figures at the global-route stage (its database differs in its bytes,
+as the committed flow's does between builds). In that build the partition, whose stages from the
+clock tree on read the changed scripts, came out with the signed-off ``6_final.odb`` byte for
+byte (and so its GDS stage did not run again), so the patch leaves the partition's layout as
+signed off. The patch
+is not in the committed flow: it changes the top from its floorplan on (its settings and
+constraints are inputs of every stage), and the top built with it has not been routed to the end
+and signed off.
 
 Hold buffers by stage
 ---------------------
