@@ -5,7 +5,8 @@
 
 Each stage database, netlist, DEF, LEF and Liberty view of both levels is compared byte for
 byte. GDS streams are compared with the dates of their library and structure records cleared,
-since the writer stamps the time of writing there. Every file of the hand-off folder is compared
+and SPEF and SDC files without the date line in their first ten lines, since the writers stamp
+the time of writing there. Every file of the hand-off folder is compared
 the same way, and every step of `make signoff` (build/signoff/logs/STEP.result) must have the same
 verdict in both folders. The lines of each step's log are compared too, with times, durations
 and folder names taken out; those differences are listed but do not fail the comparison, since
@@ -44,11 +45,19 @@ def gds_digest(data):
     return hashlib.md5(data).hexdigest()
 
 
+# Date lines that the writers put at the head of a SPEF (*DATE) and of an SDC (a comment)
+DATE_LINE = re.compile(rb'^(\*DATE ".*"|# \w{3} \w{3} +\d+ \d\d:\d\d:\d\d \d{4})$')
+
+
 def digest(path):
     with open(path, 'rb') as handle:
         data = handle.read()
     if path.endswith('.gds'):
         return gds_digest(data)
+    if path.endswith(('.spef', '.sdc')):
+        lines = data.split(b'\n')
+        data = b'\n'.join(b'' if DATE_LINE.match(line) else line for line in lines[:10]) + \
+            b'\n'.join([b''] + lines[10:])
     return hashlib.md5(data).hexdigest()
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Test of scripts/compare_builds.py on two small build folders that it writes itself: a copy
-# passes, a copy whose GDS differs only in its dates passes, and a copy with one GDS data byte
-# changed, a step verdict changed or a file missing fails.
+# passes, a copy whose GDS or SDC differs only in its dates passes, and a copy with one GDS data
+# byte or an SDC value changed, a step verdict changed or a file missing fails.
 set -u
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
@@ -32,6 +32,8 @@ for level, names in files.items():
 os.makedirs(os.path.join(root, 'handoff', 'reports'))
 open(os.path.join(root, 'handoff', 'turmerica_bf.gds'), 'wb').write(gds(0))
 open(os.path.join(root, 'handoff', 'reports', 'merged_grid.rpt'), 'w').write('merged_grid: PASS\n')
+open(os.path.join(root, 'handoff', 'turmerica_bf_func.sdc'), 'w').write(
+    '# turmerica_bf\n# Sun Dec 27 09:02:33 2026\ncreate_clock -name core_clk -period 7.518 [get_ports clk_core]\n')
 os.makedirs(os.path.join(root, 'signoff', 'logs'))
 open(os.path.join(root, 'signoff', 'logs', 'signoff_top.result'), 'w').write('pass 100 200\n')
 open(os.path.join(root, 'signoff', 'logs', 'signoff_top.log'), 'w').write('SIGNOFF PASS turmerica_bf\n')
@@ -55,6 +57,8 @@ fresh; expect pass "identical copy"
 fresh; gds_byte "$work/new/turmerica_bf/6_final.gds" 19 7; expect pass "GDS date changed"
 fresh; gds_byte "$work/new/turmerica_bf/6_final.gds" 105 7; expect fail "GDS coordinate changed"
 fresh; gds_byte "$work/new/handoff/turmerica_bf.gds" 105 7; expect fail "hand-off GDS coordinate changed"
+fresh; sed -i 's/09:02:33/16:26:35/' "$work/new/handoff/turmerica_bf_func.sdc"; expect pass "SDC date line changed"
+fresh; sed -i 's/7.518/7.5/' "$work/new/handoff/turmerica_bf_func.sdc"; expect fail "SDC period changed"
 fresh; echo "FAIL 100 200" > "$work/new/signoff/logs/signoff_top.result"; expect fail "step verdict changed"
 fresh; rm "$work/new/mode_fir/6_final.v"; expect fail "partition netlist missing"
 fresh; echo changed >> "$work/new/turmerica_bf/5_1_grt.odb"; expect pass "intermediate database differs"
