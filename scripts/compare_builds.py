@@ -5,8 +5,8 @@
 
 Each stage database, netlist, DEF, LEF and Liberty view of both levels is compared byte for
 byte. GDS streams are compared with the dates of their library and structure records cleared,
-and SPEF and SDC files without the date line in their first ten lines, since the writers stamp
-the time of writing there. Every file of the hand-off folder is compared
+SPEF and SDC files without the date line in their first ten lines, since the writers stamp the
+time of writing there, and reports (.rpt) without their run times in seconds. Every file of the hand-off folder is compared
 the same way, and every step of `make signoff` (build/signoff/logs/STEP.result) must have the same
 verdict in both folders. The lines of each step's log are compared too, with times, durations
 and folder names taken out; those differences are listed but do not fail the comparison, since
@@ -46,6 +46,8 @@ def gds_digest(data):
 
 
 # Date lines that the writers put at the head of a SPEF (*DATE) and of an SDC (a comment)
+# Run times in the reports' own lines ('(43 s)', 'solved VDD in 219 s', 'run time 905 s')
+DURATION = re.compile(rb'\b\d+(\.\d+)? s\b')
 DATE_LINE = re.compile(rb'^(\*DATE ".*"|# \w{3} \w{3} +\d+ \d\d:\d\d:\d\d \d{4})$')
 
 
@@ -54,6 +56,8 @@ def digest(path):
         data = handle.read()
     if path.endswith('.gds'):
         return gds_digest(data)
+    if path.endswith('.rpt'):
+        data = DURATION.sub(b'T s', data)
     if path.endswith(('.spef', '.sdc')):
         lines = data.split(b'\n')
         data = b'\n'.join(b'' if DATE_LINE.match(line) else line for line in lines[:10]) + \

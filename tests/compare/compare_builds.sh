@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Test of scripts/compare_builds.py on two small build folders that it writes itself: a copy
-# passes, a copy whose GDS or SDC differs only in its dates passes, and a copy with one GDS data
-# byte or an SDC value changed, a step verdict changed or a file missing fails.
+# passes, a copy whose GDS or SDC differs only in its dates or a report only in its run time
+# passes, and a copy with one GDS data byte, an SDC value or a report figure changed, a step
+# verdict changed or a file missing fails.
 set -u
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
@@ -31,7 +32,7 @@ for level, names in files.items():
         open(path, 'wb').write(gds(0) if name.endswith('.gds') else (level + '/' + name + '\n').encode())
 os.makedirs(os.path.join(root, 'handoff', 'reports'))
 open(os.path.join(root, 'handoff', 'turmerica_bf.gds'), 'wb').write(gds(0))
-open(os.path.join(root, 'handoff', 'reports', 'merged_grid.rpt'), 'w').write('merged_grid: PASS\n')
+open(os.path.join(root, 'handoff', 'reports', 'merged_grid.rpt'), 'w').write('solved VDD in 219 s\nworst 0.314 of the limit\nmerged_grid: PASS\n')
 open(os.path.join(root, 'handoff', 'turmerica_bf_func.sdc'), 'w').write(
     '# turmerica_bf\n# Sun Dec 27 09:02:33 2026\ncreate_clock -name core_clk -period 7.518 [get_ports clk_core]\n')
 os.makedirs(os.path.join(root, 'signoff', 'logs'))
@@ -59,6 +60,8 @@ fresh; gds_byte "$work/new/turmerica_bf/6_final.gds" 105 7; expect fail "GDS coo
 fresh; gds_byte "$work/new/handoff/turmerica_bf.gds" 105 7; expect fail "hand-off GDS coordinate changed"
 fresh; sed -i 's/09:02:33/16:26:35/' "$work/new/handoff/turmerica_bf_func.sdc"; expect pass "SDC date line changed"
 fresh; sed -i 's/7.518/7.5/' "$work/new/handoff/turmerica_bf_func.sdc"; expect fail "SDC period changed"
+fresh; sed -i 's/219 s/198 s/' "$work/new/handoff/reports/merged_grid.rpt"; expect pass "report run time changed"
+fresh; sed -i 's/0.314/0.315/' "$work/new/handoff/reports/merged_grid.rpt"; expect fail "report figure changed"
 fresh; echo "FAIL 100 200" > "$work/new/signoff/logs/signoff_top.result"; expect fail "step verdict changed"
 fresh; rm "$work/new/mode_fir/6_final.v"; expect fail "partition netlist missing"
 fresh; echo changed >> "$work/new/turmerica_bf/5_1_grt.odb"; expect pass "intermediate database differs"
