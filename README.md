@@ -18,16 +18,15 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 ## Status
 
 Both levels are built by the committed flow and signed off: the partition `mode_fir` is
-**SIGNOFF PASS** (29 groups) and the top `turmerica_bf` is **SIGNOFF PASS** (30 groups, LVS, DRC
-and the partition's level check included), each from `signoff run --record` on the flow of commit
-`31c027c` (`runs/signoff_rebuild.rst`). The partition was built from its floorplan and the top
-from synthesis on the partition's new views, with the new clock tree stage and, at the top, a
-slew ECO stage after the three ECO rounds. Every own check passes on those layouts except the
+**SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
+the partition's level check included). They were first signed off by `signoff run --record` on
+the flow of commit `31c027c` (29 and 30 groups; `runs/signoff_rebuild.rst`). Release 1.0 was then
+built by `make signoff` from a fresh clone of commit `cfd859f` with an empty build folder (4 h 55
+min, `runs/clean_build.rst`): it rebuilt both layouts byte for byte, the hand-off set file for
+file, and gave SIGNOFF PASS at both levels again (30 and 31 groups, each `record` group finding
+the figures of `runs/signoff.csv` unchanged). Every own check passes on those layouts except the
 top's clock skew at slow (0.766 ns against the plan's 0.5), which stays listed in
-signoff/pending. The hand-off set (`make handoff`, `make handoff-reports`) is built from them.
-`make signoff` on commit `1f8552d` over the same build found every stage unchanged and gave the
-same verdicts, both sign-off runs' `record` groups matching `runs/signoff.csv` (1 h 57 min).
-The release run from a clean checkout and the tag `v1.0` are not done yet.
+signoff/pending. `signoff run --release` was not run, since items stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,7 +48,7 @@ The release run from a clean checkout and the tag `v1.0` are not done yet.
 | top setup, slow | slack >= 0 | +0.182 ns (func and bist), +4.435 ns (shift) | `runs/signoff_rebuild.rst` |
 | top hold | slack >= 0 | +0.034 ns at fast, +0.092 ns at typical | `runs/signoff_rebuild.rst` |
 | top electrical | Liberty limits | pass (28 of 28), worst slew 2.224 ns against 2.507 after the slew ECO | `signoff` group `electrical`, `runs/signoff_rebuild.rst` |
-| top clocks | built tree, slew, port skew | pass (15 of 15) | `signoff` group `clocks` |
+| top clocks | built tree, slew, port skew | pass (30 of 30) | `signoff` group `clocks` |
 | top LVS, DRC | clean | LVS clean; DRC clean (590 rules, 1,982 s) | `signoff` groups `lvs`, `drc` |
 | top static IR drop | 1.1% | 0.516% at 173.3 mW (workload) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
 | top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.311 of the limit (a Metal1 strap of VSS), worst via 0.019; the report names the worst strap and via on every layer for each rail | `make current-top` |
@@ -64,7 +63,9 @@ The release run from a clean checkout and the tag `v1.0` are not done yet.
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_rebuild.rst` |
 
 Figures are from the sign-off runs and own checks on the layouts built by the flow of commit
-`31c027c`, run from that commit's worktree; the commit that lands them changes no stage. The
+`31c027c`, run from that commit's worktree; the release run on a fresh clone of commit `cfd859f`,
+whose flow builds the same layouts byte for byte, gave every one of them again
+(`runs/clean_build.rst`). The
 top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signoff_rebuild.rst`.
 
 ## What is open
@@ -105,9 +106,19 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
 - CI's early run of the top has no partition views, because CI does not route the partition, so
   the sign-off command times the top there without the partitions' paths and says so in a note.
   The full sign-off times them.
-- Release 1.0: `make signoff` from a clean checkout of the release candidate, its record in
-  `runs/clean_build.rst` (last run on commit `bd045d1`), `signoff run --release` at both levels
-  and the tag `v1.0` are still to do.
+- `signoff run --release` has not been run at either level, since the items above stay open.
+
+## Release 1.0
+
+The tag `v1.0` marks the block as it is handed to chip integration: both levels signed off
+(SIGNOFF PASS) on layouts that the committed flow rebuilds byte for byte from a clean checkout,
+the hand-off set of `make handoff` with its IR and EM reports, and the integration notes
+(`doc/integration.rst`). The top's clock skew at slow (0.766 ns against the plan's 0.5) stays
+listed, and the repair per corner is prepared as a patch (`runs/trials/repair_per_corner`), not
+applied; both are in the list above. The release build is `runs/clean_build.rst`; the tagged
+commit differs from the commit that it was run on (`cfd859f`) only in the README, `runs/`, the
+build comparison (`scripts/compare_builds.py` and its test) and the CI step list, none of which
+a stage of the flow reads.
 
 ## RTL freeze
 
@@ -149,7 +160,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
 The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `086779b` it passed all 9 steps in 15 minutes while smaller layout runs shared the machine (17 minutes on `4bbb275` beside a sign-off run and a layout build, `runs/ci_time.rst`).
-`make signoff` on a clean clone of commit `bd045d1` took 5 h 28 min on a shared machine: 2 h 54
-min to both GDS, 64 minutes for the partition's sign-off, 59 for the top's and 32 for the own
-checks. It gave the partition PASS, the top OPEN and three own checks failing, as committed at
-that commit (`runs/clean_build.rst`).
+`make signoff` on a fresh clone of commit `cfd859f` with an empty build folder took 4 h 55 min
+beside other runs: 43 minutes for the partition, 3 h 24 min for the top's build with the
+partition's sign-off (66 minutes) beside it, and 49 minutes for the top's sign-off (34 minutes) and
+the checks after it (`runs/clean_build.rst`).
