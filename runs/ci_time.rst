@@ -145,3 +145,21 @@ tree stage (3 and 4 threads) and single-corner timing sessions of the repair tri
   ci: 9 passed, 0 failed, 878 s
 
   real	14m38.555s
+
+A clean clone of commit ``ceedc5b``, which adds the build comparison's test as a tenth step, ran
+``.ci/run`` with an empty ``HOME`` while a build of the top at 12 threads (at the lowest priority,
+``runs/repair_per_corner.rst``) shared the machine:
+
+::
+
+  --- compare_builds: pass (6 s, 4 s CPU)
+  --- fir_flow: pass (291 s, 365 s CPU)
+  --- early_fir: pass (73 s, 101 s CPU)
+  --- top_synth: pass (116 s, 65 s CPU)
+  --- early_top: pass (191 s, 184 s CPU)
+  --- signoff_top: pass (980 s, 3300 s CPU)
+  --- signoff_fir: pass (1193 s, 4658 s CPU)
+  ci: 10 passed, 0 failed, 1193 s
+
+It took 20 minutes; the partition's sign-off step is again the whole critical path, 5 minutes
+longer than beside the smaller runs above.
