@@ -323,10 +323,41 @@ flow's own 12 threads, from the same sources, gave a clock tree database byte fo
 as the committed flow's does between builds). In that build the partition, whose stages from the
 clock tree on read the changed scripts, came out with the signed-off ``6_final.odb`` byte for
 byte (and so its GDS stage did not run again), so the patch leaves the partition's layout as
-signed off. The patch
-is not in the committed flow: it changes the top from its floorplan on (its settings and
-constraints are inputs of every stage), and the top built with it has not been routed to the end
-and signed off.
+signed off. That build then
+ran to the top's GDS. Its final layout, timed one mode and one corner at a time on its own
+extraction (``runs/trials/repair_per_corner/corner_timing_final.tcl``; on the signed-off layout
+the same script gives sign-off's +0.182 ns and +0.034 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final top
+     - Hold buffers
+     - Cell area (um2)
+     - func setup, slow
+     - shift setup, slow
+     - hold, slow / fast (func, bist and shift)
+   * - signed off (committed flow)
+     - 1,512
+     - 840,209
+     - +0.182
+     - +4.435
+     - +0.181 / +0.034
+   * - built with the patch
+     - 999
+     - 833,038
+     - +0.067
+     - +4.341
+     - +0.165 / +0.047
+
+The patch takes 513 hold buffers and 7,171 um2 of cells out of the top and leaves hold 13 ps
+better at fast; setup at slow keeps 67 ps, 115 ps less than the signed-off layout. Its stages'
+own reports read the same figures as these one-corner sessions (the slew ECO's: setup
++0.067 ns, hold +0.165 and +0.047 ns), where the committed flow's first ECO stage read a hold miss
+of -1.238 ns that no corner has. No slew ECO repair was needed (0 pins over the limit). The patch is
+not in the committed flow and that layout is not signed off: it changes the top from its
+floorplan on (its settings and constraints are inputs of every stage), so the top's sign-off,
+the own checks and the hand-off set have to be run on it first.
 
 Hold buffers by stage
 ---------------------

@@ -84,9 +84,10 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
   gives them, under which both corners in one session read what each corner alone reads. Run on
   the committed placement (scratch, 4 threads), its clock tree stage leaves 602 hold buffers
   instead of 985 and its global-route stage 963 instead of 1,466, with 6,862 um2 less area and
-  setup 161 ps better at global route. It is in `runs/trials/repair_per_corner/flow.patch`, not
-  in the committed flow: it changes the top from its floorplan on, and the layouts have not been
-  built and signed off with it.
+  setup 161 ps better at global route. Built to the end, the top had 999 hold buffers instead of
+  1,512 and 7,171 um2 less cell area, with setup +0.067 ns and hold +0.047 ns timed one corner at
+  a time. It is in `runs/trials/repair_per_corner/flow.patch`, not in the committed flow: it
+  changes the top from its floorplan on, and that layout has not been signed off.
 - The SRAM tap of the top's clock tree stage is chosen while its column buffer still loads the
   trunk, which holds the registers' mean 0.3 ns late at that moment. The lead passes on the final
   layout (0.363 ns at fast against 0.35) with 13 ps to spare; choosing the tap again once the buffer
