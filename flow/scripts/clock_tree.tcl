@@ -1,7 +1,12 @@
 # Clock tree stage
 
 source flow/scripts/common.tcl
-open_stage 3_place.odb
+# Repair constraints: the level's own where its flow constraints time a corner with another's latency
+set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
+read_corners
+read_db $build_dir/3_place.odb
+read_sdc $repair_constraints
+read_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -532,7 +537,7 @@ proc fanout {net} {
 set clock_taps 0
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $repair_constraints
 set latencies [slow_register_latencies]
 set values [lsort -real [dict values $latencies]]
 set ceiling [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
@@ -612,7 +617,7 @@ set root_net [[$block findBTerm $clock_port] getNet]
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   estimate_parasitics -placement
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  read_sdc $repair_constraints
   set latencies [slow_register_latencies]
   set values [lsort -real [dict values $latencies]]
   set latest [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
@@ -639,7 +644,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
 # Port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $repair_constraints
 report_corners "tree built"
 
 # Legal placement and repair

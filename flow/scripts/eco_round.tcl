@@ -1,23 +1,22 @@
 # One more timing ECO round on a routed database
 #
 # A round reads a routed stage (ECO_FROM) with its extraction (ECO_SPEF), repairs against one
-# set of constraints (ECO_SDC, the flow's by default) and writes ECO_TO. ECO_REPAIR names the
-# repair: 'setup' repairs slew, capacitance and setup; 'hold' repairs hold alone. A round with
-# ECO_ROUTE=1 ends with detailed routing of every net that has no wires, so that the rounds before
-# it need only global routes.
+# set of constraints (ECO_SDC; by default the level's repair constraints, or its flow constraints
+# where it has none) and writes ECO_TO. ECO_REPAIR names the repair: 'setup' repairs slew,
+# capacitance and setup; 'hold' repairs hold alone. A round with ECO_ROUTE=1 ends with detailed
+# routing of every net that has no wires, so that the rounds before it need only global routes.
 #
 # The first ECO stage (route_eco.tcl) estimates the nets that it changes from their placement;
 # routed, some of them came out longer (478 fF on one of the top's coefficient address buffers),
 # and a second round sees them extracted. Hold is repaired in a round of its own, against the
-# shift constraints: with the flow's constraints, several corners in one session give the bus
-# clock, a divided clock, the slow corner's latency up to its divider at the fast corner too, and
-# the repair then sees hold misses that sign-off, one corner at a time, does not.
+# shift constraints, which also time the paths of test mode; the repair constraints time the
+# functional paths with each corner's own latency (constraints/turmerica_bf/repair.sdc).
 source flow/scripts/common.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set repair $::env(ECO_REPAIR)
 set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
-set constraints $sdc_file
+set constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
 if {[info exists ::env(ECO_SDC)]} {
   set constraints $::env(ECO_SDC)
 }

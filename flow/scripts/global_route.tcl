@@ -1,6 +1,8 @@
 # Global routing stage
 
 source flow/scripts/common.tcl
+# Repair constraints: the level's own where its flow constraints time a corner with another's latency
+set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
 read_corners
 read_db $build_dir/4_cts.odb
 read_rc
@@ -46,7 +48,7 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 # The constraints follow the routed clock tree.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $repair_constraints
 report_corners "routed"
 
 # Repair with routed parasitics

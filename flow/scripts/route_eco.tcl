@@ -5,6 +5,8 @@
 # extraction of the routed layout. Only new and resized cells move, and only their nets are
 # routed again.
 source flow/scripts/common.tcl
+# Repair constraints: the level's own where its flow constraints time a corner with another's latency
+set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
 read_corners
 read_db $build_dir/5_2_route.odb
 read_rc
@@ -18,7 +20,7 @@ file mkdir $build_dir/reports
 estimate_parasitics -placement
 read_corner_spefs $build_dir/5_2_route
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $repair_constraints
 report_corners "routed"
 report_check_types -max_slew -max_capacitance -violators
 

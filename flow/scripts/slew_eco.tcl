@@ -8,6 +8,8 @@
 # the extracted slew passes. It then legalizes the changed cells alone and routes their nets again,
 # as the ECO rounds do, and writes ECO_TO. A violation that no size of its family mends stops it.
 source flow/scripts/common.tcl
+# Repair constraints: the level's own where its flow constraints time a corner with another's latency
+set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_corners
@@ -18,7 +20,7 @@ file mkdir $build_dir/reports
 estimate_parasitics -placement
 read_corner_spefs $build_dir/$::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $repair_constraints
 report_corners "$to before"
 
 # Pins over their slew limit, from the report, with the smallest limit among them

@@ -45,10 +45,6 @@ foreach iterm [$trunk_net getITerms] {
   }
 }
 
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
 # Latencies at the slow corner
 # A pin's arrival property is the worst over both corners, so the registers' mean and the
 # buffers' arrivals are read per corner from the arrival paths, the way the port budgets count
@@ -66,43 +62,57 @@ proc slow_latency {vertex edge} {
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
 }
-set latencies {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-  if {[dict exists $corners slow]} {
-    lappend latencies [expr {[dict get $corners slow] * 1e9}]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+# The column buffer loads the trunk until it moves to its tap, and that load held the registers'
+# mean 0.28 ns (slow) above the finished tree's. The tap is therefore chosen again on the tree as
+# the move leaves it, until the choice stays the same.
+set tap_choice ""
+for {set tap_pass 1} {$tap_pass <= 3} {incr tap_pass} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $repair_sdc_file
 
-set target [expr {$register_mean - $sram_clock_lead - $sram_buffer_delay}]
-set best ""
-set best_cost 0.0
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_.*(clk_core_regs|clk_core|core_clk)$} [$inst getName]]} {
-    continue
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[dict exists $corners slow]} {
+      lappend latencies [expr {[dict get $corners slow] * 1e9}]
+    }
   }
-  set output [$inst findITerm X]
-  set arrival [slow_latency [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
-  if {$arrival eq ""} {
-    continue
+  set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+  set target [expr {$register_mean - $sram_clock_lead - $sram_buffer_delay}]
+  set best ""
+  set best_cost 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*(clk_core_regs|clk_core|core_clk)$} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set arrival [slow_latency [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    set distance [expr {abs(double($x) / $dbu - $sram_x) + abs(double($y) / $dbu - $sram_y)}]
+    set cost [expr {abs($arrival - $target) + $distance * $sram_tap_ps_per_um * 1e-3}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
+    }
   }
-  lassign [$output getAvgXY] found x y
-  set distance [expr {abs(double($x) / $dbu - $sram_x) + abs(double($y) / $dbu - $sram_y)}]
-  set cost [expr {abs($arrival - $target) + $distance * $sram_tap_ps_per_um * 1e-3}]
-  if {$best eq "" || $cost < $best_cost} {
-    set best $inst
-    set best_cost $cost
-    set best_arrival $arrival
-    set best_distance $distance
+  if {$best eq ""} {
+    error "no tree buffer found for the SRAM tap"
   }
+  [$column_buffer findITerm A] disconnect
+  [$column_buffer findITerm A] connect [[$best findITerm X] getNet]
+  puts [format "SRAM tap pass %d on %s at %.3f ns, %.0f um away; registers' mean latency %.3f ns" \
+    $tap_pass [$best getName] $best_arrival $best_distance $register_mean]
+  if {$best eq $tap_choice} {
+    break
+  }
+  set tap_choice $best
 }
-if {$best eq ""} {
-  error "no tree buffer found for the SRAM tap"
-}
-[$column_buffer findITerm A] disconnect
-[$column_buffer findITerm A] connect [[$best findITerm X] getNet]
-puts [format "SRAM tap on %s at %.3f ns, %.0f um away; registers' mean latency %.3f ns" \
-  [$best getName] $best_arrival $best_distance $register_mean]
 
 # Partition trunk
 proc driver_of {net} {

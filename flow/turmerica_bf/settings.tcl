@@ -29,6 +29,8 @@ set view_corner_libs [dict merge $corner_libs [dict create \
 set rc_file $platform_dir/setRC.tcl
 set netlist build/turmerica_bf/synth/1_synth.v
 set sdc_file constraints/turmerica_bf/flow.sdc
+# The repairs time each corner with its own clock latency (constraints/turmerica_bf/repair.sdc).
+set repair_sdc_file constraints/turmerica_bf/repair.sdc
 set mode_sdc_files [dict create \
   func constraints/turmerica_bf/func.sdc \
   bist constraints/turmerica_bf/bist.sdc \

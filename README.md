@@ -27,6 +27,8 @@ file, and gave SIGNOFF PASS at both levels again (30 and 31 groups, each `record
 the figures of `runs/signoff.csv` unchanged). Every own check passes on those layouts except the
 top's clock skew at slow (0.766 ns against the plan's 0.5), which stays listed in
 signoff/pending. `signoff run --release` was not run, since items stay open (below).
+Since then the top's repair stages read constraints of their own (repair per corner, below); the
+top that the flow now builds differs from the signed-off one and is not yet signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,8 +88,9 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
   instead of 985 and its global-route stage 963 instead of 1,466, with 6,862 um2 less area and
   setup 161 ps better at global route. Built to the end, the top had 999 hold buffers instead of
   1,512 and 7,171 um2 less cell area, with setup +0.067 ns and hold +0.047 ns timed one corner at
-  a time. It is in `runs/trials/repair_per_corner/flow.patch`, not in the committed flow: it
-  changes the top from its floorplan on, and that layout has not been signed off.
+  a time. The flow now reads these constraints (`constraints/turmerica_bf/repair.sdc`); the
+  layout that it builds is not yet signed off, and the figures above are still those of the layout
+  built before the change.
 - The SRAM tap of the top's clock tree stage is chosen while its column buffer still loads the
   trunk, which holds the registers' mean 0.3 ns late at that moment. The lead passes on the final
   layout (0.363 ns at fast against 0.35) with 13 ps to spare; choosing the tap again once the buffer
