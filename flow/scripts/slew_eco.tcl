@@ -1,12 +1,14 @@
-# Slew ECO on a routed database
+# Slew and capacitance ECO on a routed database
 #
 # The ECO rounds' repair_design judges the nets that it examines on their placement estimate, and
 # it passed a net of the top whose route runs 1.8 mm from the south spine round a partition
-# (0.54 pF extracted) with 3.47 ns of slew at slow against the 2.51 ns limit. This stage reads the
-# routed database (ECO_FROM) with its extraction (ECO_SPEF), and upsizes the driver of every pin
-# over its slew limit at any corner within the driver's own cell family, one size at a time, until
-# the extracted slew passes. It then legalizes the changed cells alone and routes their nets again,
-# as the ECO rounds do, and writes ECO_TO. A violation that no size of its family mends stops it.
+# (0.54 pF extracted) with 3.47 ns of slew at slow against the 2.51 ns limit, and another whose
+# driver (a one-drive buffer) carried 311.5 fF extracted against its 300 fF limit. This stage reads
+# the routed database (ECO_FROM) with its extraction (ECO_SPEF), and upsizes the driver of every
+# pin over its slew limit, and of every output over its capacitance limit, at any corner, within
+# the driver's own cell family, one size at a time, until the extracted slew and load pass. It
+# then legalizes the changed cells alone and routes their nets again, as the ECO rounds do, and
+# writes ECO_TO. A violation that no size of its family mends stops it.
 source flow/scripts/common.tcl
 # Repair constraints: the level's own where its flow constraints time a corner with another's latency
 set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
@@ -23,10 +25,11 @@ set ::clock_tree_built 1
 read_sdc $repair_constraints
 report_corners "$to before"
 
-# Pins over their slew limit, from the report, with the smallest limit among them
-proc slew_violators {} {
+# Pins over their limit of one kind (-max_slew or -max_capacitance), from the report, with the
+# smallest limit among them
+proc limit_violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types $check -violators
   set text [sta::redirect_string_end]
   set pins {}
   set ::smallest_limit ""
@@ -37,16 +40,22 @@ proc slew_violators {} {
         set ::smallest_limit $limit
       }
     } elseif {[regexp {VIOLATED} $line]} {
-      puts "FAIL: unparsed line of the slew report: $line"
+      puts "FAIL: unparsed line of the $check report: $line"
       exit 1
     }
   }
   return [lsort -unique $pins]
 }
+proc slew_violators {} {
+  return [limit_violators -max_slew]
+}
 
 # Margin
 # The upsizing keeps the ECO rounds' slew margin ($eco_slew_margin%) below the smallest limit
 # that the first report shows, as a limit on the whole design, so that the rerouted nets keep room.
+# The capacitance limits are the Liberty's own for each output, with no margin: one size up
+# doubles the limit of the families that the repairs use, far more than a route of the same net
+# changes its load.
 slew_violators
 if {$smallest_limit ne ""} {
   set margin_limit [expr {$smallest_limit * (1.0 - $eco_slew_margin / 100.0)}]
@@ -81,7 +90,9 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental -allow_congestion
 for {set pass 1} {$pass <= 4} {incr pass} {
   set pins [slew_violators]
-  puts "$to pass $pass: [llength $pins] pins over their slew limit"
+  set loads [limit_violators -max_capacitance]
+  puts "$to pass $pass: [llength $pins] pins over their slew limit, [llength $loads] outputs over their capacitance limit"
+  set pins [lsort -unique [concat $pins $loads]]
   if {![llength $pins]} {
     break
   }
@@ -89,7 +100,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach pin $pins {
     set driver [driver_of_pin $pin]
     if {$driver eq ""} {
-      puts "FAIL: $pin is over its slew limit and has no driving cell to upsize"
+      puts "FAIL: $pin is over its slew or capacitance limit and has no driving cell to upsize"
       exit 1
     }
     lappend drivers $driver
@@ -108,15 +119,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
     if {$next eq ""} {
-      puts "FAIL: $driver ($master) is over its slew limit at the largest size of its family"
+      puts "FAIL: $driver ($master) is over its slew or capacitance limit at the largest size of its family"
       exit 1
     }
     puts "$to: $driver $master -> $next"
     replace_cell $driver $next
   }
 }
-if {[llength [slew_violators]]} {
-  puts "FAIL: pins over their slew limit after the upsizing"
+if {[llength [slew_violators]] || [llength [limit_violators -max_capacitance]]} {
+  puts "FAIL: pins over their slew or capacitance limit after the upsizing"
   exit 1
 }
 report_corners "$to repaired"

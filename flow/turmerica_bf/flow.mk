@@ -130,8 +130,9 @@ top-eco3: top-eco2
 	  env ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_SPEF=5_4_eco ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
 	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
-# Slew ECO: the drivers of the pins that the third round's extraction still shows over their slew
-# limit are upsized and their nets routed again (see flow/scripts/slew_eco.tcl).
+# Slew and capacitance ECO: the drivers of the pins that the third round's extraction still shows
+# over their slew or capacitance limit are upsized and their nets routed again (see
+# flow/scripts/slew_eco.tcl).
 top-eco4: top-eco3
 	@$(TOP_STAGE) $(TOP_BUILD)/5_5_eco.spef $(TOP_BUILD)/logs/5_5_extract.log \
 	  $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
