@@ -153,8 +153,8 @@ architecture is reviewed the same way and added here.
        times the current). This is ``make check-grid-merged``.
      - ``make check-grid-merged`` on the final layout: each partition's own grid, cells and
        macros put back into the top, one solve per net, every strap and via of both levels judged
-       at 1.25 times the workload current (worst 0.314 of the limit, a top Metal1 rail; the
-       partitions' TopVia1 0.070 and TopMetal1 0.021; drop 0.70% at 1.25 times peak)
+       at 1.25 times the workload current (worst 0.293 of the limit, a partition's Metal1 strap;
+       the partitions' TopVia1 0.070 and TopMetal1 0.021; drop 0.70% at 1.25 times peak)
    * - 16
      - ``mode_fir`` was never told that a shot had started. After a first shot of 1,000
        instants, the count of instants in the partition carries on, so taps 1 to 383 multiply

@@ -41,7 +41,9 @@ Hand-off set
        (``-reference_pin``), so the files need no other script
    * - ``sdc/source/``
      - the constraint sources of both levels, as the flow and the sign-off read them; their port
-       budgets come from the sign-off command's budget procedure
+       budgets come from the sign-off command's budget procedure. The top's ``repair.sdc`` is
+       read only by the flow's repair stages: it finds the bus registers through the OpenROAD
+       database and does not load in OpenSTA alone, and no mode of the chip's timing uses it
    * - ``reports/turmerica_bf_em.rpt``, ``reports/mode_fir_em.rpt``
      - current density of every supply strap and via of each level on the currents of its
        sign-off run's static analysis, at 1.25 times, against 0.6 of the technology LEF's DC
@@ -102,11 +104,11 @@ A view holds:
 - the setup and hold of every input against ``clk_core`` or ``clk_acq``, as single values.
   These carry the 5% of the block's own data path and clock tree, because a ``-cell_delay``
   derate in the chip does not reach check arcs. The chip must therefore set no ``-cell_check``
-  derate on this cell. For example, ``shot_trig`` at slow needs 2.234 ns of hold after the
+  derate on this cell. For example, ``shot_trig`` at slow needs 2.369 ns of hold after the
   clock edge at the block's pin, the variation included.
 - the reset bound. ``rst_core_n``, ``rst_bus_n`` and ``rst_acq_n`` are asynchronous and bounded
   inside to 7.5 ns from the port to the first synchronizer stage, without the clock tree. Each
-  has a setup arc that holds the wire and that stage's own check (0.52 ns for ``rst_core_n`` at
+  has a setup arc that holds the wire and that stage's own check (0.50 ns for ``rst_core_n`` at
   slow) and no hold arc. The chip meets the bound with ``set_max_delay 7.5
   -ignore_clock_latency`` from its reset source to the pin, as the block's own SDC bounds it
   from the port, or by timing the reset as a ``clk_core`` input, which is stricter by the
@@ -130,7 +132,7 @@ A view leaves out:
 
 ``make check-views-top`` and ``make check-views-fir`` time each view, at each corner, in a
 wrapper under the layout's own constraints and derates, and compare the worst setup and hold
-slack of every port with the layout's. Every figure lies within 0.4 ps of the layout's (the limit
+slack of every port with the layout's. Every figure lies within 0.5 ps of the layout's (the limit
 is 10 ps).
 
 Clocks
@@ -207,7 +209,7 @@ Supply
 ------
 
 The block takes ``VDD`` (1.2 V) and ``VSS`` only through its ten TopMetal2 taps on the north edge,
-each 40 um wide and 20 um deep at the die edge (y 2,111.92 to 2,131.92 um). Each tap's current at 1.25 times peak power (173.3 mW at the workload, typical corner), from the
+each 40 um wide and 20 um deep at the die edge (y 2,111.92 to 2,131.92 um). Each tap's current at 1.25 times peak power (173.2 mW at the workload, typical corner), from the
 merged grid's solve of both levels (``scripts/tap_currents.py``, ``reports/tap_currents.rpt`` of
 the hand-off set):
 
@@ -240,18 +242,18 @@ the hand-off set):
      - 35.0
    * - ``VSS``
      - 1,572.48
-     - 34.2
+     - 34.1
    * - ``VSS``
      - 2,278.08
-     - 38.0
+     - 37.9
    * - ``VSS``
      - 2,882.88
      - 37.0
 
-The block draws 180.5 mA on each net at that power, 32.9 to 39.3 mA a tap. From the taps the static
+The block draws 180.4 mA on each net at that power, 32.9 to 39.3 mA a tap. From the taps the static
 drop through both levels is 0.70% on ``VDD`` and 0.68% on ``VSS`` at that power, worst in
 ``u_fir2``, so of the specification's 2% the block uses 0.70% and leaves 1.30% to the chip's grid
-up to the taps. Every strap and via of both levels stays within 0.314 of 60% of the technology
+up to the taps. Every strap and via of both levels stays within 0.293 of 60% of the technology
 LEF's DC limit at that current (``make check-grid-merged``, ``runs/merged_grid.rst``).
 
 Test
@@ -267,18 +269,19 @@ Caveats
 -------
 
 What the chip should know that the views and reports above do not show by themselves (the
-figures are from the sign-off runs and own checks of the layouts in ``runs/signoff_rebuild.rst``):
+figures are from the sign-off runs and own checks of the layouts in ``runs/signoff_repair.rst``):
 
 - The Liberty views cover ``func`` and ``bist``, not ``shift`` with ``test_mode`` at 1; the chip
   times shift from the netlist, SPEF and ``shift`` SDC (Timing views above).
 - The views' check values are found with ideal edges at the block's pins; with 0.15 ns edges they
   grow by up to 14 ps (setup) and 39 ps (hold) (Timing views above).
-- Timed flat, with every partition from its own netlist and SPEF, setup across the partitions'
-  boundary is +0.095 ns at slow, 0.087 ns less than the top's sign-off reads with the partition's
-  views (+0.182 ns). Both pass; a chip that times the block by its views should keep that margin
-  on paths into the partitions.
-- The clock skew over the top's registers is 0.766 ns at slow against the design plan's 0.5 ns
-  (0.465 ns at fast). It is a figure of the plan, not of sign-off, which passes its own clock
+- Timed flat, with every partition from its own netlist and SPEF, each endpoint group reads at
+  least what its level alone reads: setup +0.064 ns at slow at the top's endpoints, as in the
+  top's sign-off with the partition's views, and +0.623 ns on paths across the partitions'
+  boundary; hold +0.047 ns at fast. The top's setup margin at slow is 64 ps, on the table read
+  multiplexer inside the top.
+- The clock skew over the top's registers is 0.773 ns at slow against the design plan's 0.5 ns
+  (0.394 ns at fast). It is a figure of the plan, not of sign-off, which passes its own clock
   checks, and the block's timing is signed off with it.
 - The IR and EM figures are static, at the typical corner, with every partition copy drawing the
   power of the one that the partition's power check simulates.

@@ -281,6 +281,24 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - not run
      - 830,130 um2 of cells, 963 hold buffers
      - repair_per_corner
+   * - ``turmerica_bf`` built by the flow of ``0a332fb`` (repair per corner)
+     - sign-off (FAIL: ``electrical``, one output 311.5 fF against 300 fF at slow)
+     - +0.067
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 833,038 um2 of cells, 999 hold buffers
+     - signoff_repair
+   * - both levels, the top built by the flow of ``cd18dac`` (capacitance in the slew ECO)
+     - sign-off (PASS at both levels)
+     - +0.487 / +0.064
+     - 0
+     - +0.055 / +0.047
+     - 0
+     - 0 at both levels
+     - 331,217 / 833,040 um2 of cells; 110 / 999 hold buffers
+     - signoff_repair
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

@@ -197,18 +197,21 @@ arrives 0.3 ns earlier. Two further runs of the stage on the same placement tell
 In the last variant the second pass, with the buffer off the trunk, reads the mean at 3.338 ns
 and moves the tap from ``clkbuf_2_3_1_clk_core_regs`` (2.546 ns) to ``clkbuf_leaf_25_clk_core``
 (2.279 ns, 118 um from the macros); the third keeps it. Read in a session of one corner on the
-saved database, as above, for the stage only. That variant is not in the committed flow: it
-changes the top's clock tree stage and so its layout from there on, and the signed-off top was
-built without it. On the final layout the committed flow's tap already passes (0.781 and 0.363
-ns), with 13 ps to spare at fast.
+saved database, as above, for the stage only. The top signed off at release 1.0 was built
+without it; on that final layout the first tap passed (0.781 and 0.363 ns), with 13 ps to spare
+at fast.
 
-The same choice is part of the repair-constraints patch (``runs/repair_per_corner.rst``, attempt
-4, ``runs/trials/repair_per_corner/flow.patch``). Its clock tree stage, run on the committed
-placement (scratch, 4 threads), chose the same two taps in the same three passes and gave a lead
-of 0.963 ns (slow) and 0.453 ns (fast), with the registers' spread at 0.628 and 0.437 ns.
+The same choice is part of the repair per corner (``runs/repair_per_corner.rst``, attempt 4), in
+the flow from commit ``0a332fb`` on. Its clock tree stage chose the same two taps in the same
+three passes and gave a lead of 0.963 ns (slow) and 0.453 ns (fast), with the registers' spread
+at 0.628 and 0.437 ns. On the final layout that it builds (flow of ``cd18dac``, signed off in
+``runs/signoff_repair.rst``), ``make check-clock-top`` reads the map SRAMs 1.021 ns ahead at slow
+and 0.460 ns at fast (limits 0.70 to 1.20 and 0.35 to 1.20), 110 ps clear of the fast bound, and
+the skew over the top's registers 0.773 ns at slow and 0.394 ns at fast.
 
 What is not done yet
 --------------------
 
-The top's skew at slow (0.766 ns against 0.5) stays listed in signoff/pending. Change 3 and the
+The top's skew at slow (0.773 ns against 0.5 on the layout of ``cd18dac``, 0.766 ns at release
+1.0) stays listed in signoff/pending. Change 3 and the
 delay buffers add about 80 clock cells to the top.

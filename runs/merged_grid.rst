@@ -331,6 +331,43 @@ down from 0.430 on the old layout, whose worst was a ``VDD`` rail at (1126.5, 12
 changed there was not traced. The drop at 1.25 times peak stays 0.70% (``VDD``) and 0.68% (``VSS``), worst in
 ``u_fir2``. The whole report is in the hand-off set (``runs/handoff_reports.rst``).
 
+On the layout of the repair per corner
+--------------------------------------
+
+On the top built by the flow of ``cd18dac`` (``runs/signoff_repair.rst``; the partition unchanged),
+with the power of its sign-off runs (the top's own cells 40.49 mW, each partition 33.18 mW,
+173.19 mW in all), ``make check-grid-merged`` passes in 904 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Merged, VDD / VSS
+   * - partition TopMetal1 strap
+     - 0.021 / 0.017
+   * - partition TopVia1
+     - 0.070 / 0.067
+   * - partition Metal5 strap
+     - 0.050 / 0.051
+   * - partition Metal1 rail
+     - 0.204 / 0.293
+   * - top Metal1 rail
+     - 0.220 / 0.275
+   * - top TopMetal1 strap
+     - 0.087 / 0.084
+
+::
+
+  VSS   turmerica_bf          FILLER_231_2514 (1212, 880.74)                                      6.17     7.71   0.64%
+  VSS   mode_fir      u_fir2  u_fir2/FILLER_130_2325 (1126.56, 283.5)                             6.52     8.15   0.68%
+  VDD   turmerica_bf          FILLER_232_1817 (877.44, 884.52)                                    5.65     7.06   0.59%
+  VDD   mode_fir      u_fir2  u_fir2/FILLER_37_0 (10.56, 635.04)                                  6.70     8.37   0.70%
+  merged_grid: PASS
+
+The worst element of both levels is now a partition's ``VSS`` Metal1 rail (0.293); the top's
+worst rail falls from 0.314 to 0.275 at the same place, (1245, 881) um. The drop at 1.25 times
+peak stays 0.70% (``VDD``) and 0.68% (``VSS``), worst in ``u_fir2``.
+
 Bad inputs
 ----------
 

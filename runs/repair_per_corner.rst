@@ -134,10 +134,9 @@ estimates:
 The three sessions meet the stage's 0.05 ns hold margin in every mode at both corners with 271
 fewer hold buffers and 4,426 um2 less area than the stage in one session, and leave setup 78 ps
 better. The ``shift`` constraints alone miss paths that only ``func`` times, which the sessions of
-one corner then find. This is the repair per corner that the flow needs; it is not in the committed
-flow yet, because it changes the top's clock tree stage and so its layout from there on, and the
-global-route stage, which adds 481 more hold buffers in the same two-corner way, has not been
-tried. The figures are from placement estimates at the clock tree stage only.
+one corner then find. It was not taken into the flow: the global-route stage, which adds 481 more hold
+buffers in the same two-corner way, cannot be served by such sessions (attempt 4 below), and
+attempt 4 serves both stages. The figures are from placement estimates at the clock tree stage only.
 
 The same was then tried at the global-route stage, on the database of the last row (scratch copy,
 8 threads): the stage with its setup repair only, then the same three hold sessions, each with the
@@ -258,7 +257,8 @@ setup where the session's own route had it (-0.070 ns) and hold at +0.116 ns (sl
 +0.003 ns (fast) in every mode, timed one corner at a time, with 397 more hold buffers (1,111);
 the ``shift`` session, timed the same way, had ended at -0.771 ns.
 
-The flow change (``runs/trials/repair_per_corner/flow.patch``) reads the repair constraints in
+The flow change (prepared as ``runs/trials/repair_per_corner/flow.patch`` and applied as commit
+``0a332fb``) reads the repair constraints in
 every repair stage of the top: the clock tree stage from its start, the global-route stage, the
 first ECO stage, the ECO setup rounds and the slew ECO (the ECO hold round keeps the ``shift``
 constraints, for the paths of test mode). The partition has no generated clock and keeps its flow
@@ -354,10 +354,13 @@ The patch takes 513 hold buffers and 7,171 um2 of cells out of the top and leave
 better at fast; setup at slow keeps 67 ps, 115 ps less than the signed-off layout. Its stages'
 own reports read the same figures as these one-corner sessions (the slew ECO's: setup
 +0.067 ns, hold +0.165 and +0.047 ns), where the committed flow's first ECO stage read a hold miss
-of -1.238 ns that no corner has. No slew ECO repair was needed (0 pins over the limit). The patch is
-not in the committed flow and that layout is not signed off: it changes the top from its
-floorplan on (its settings and constraints are inputs of every stage), so the top's sign-off,
-the own checks and the hand-off set have to be run on it first.
+of -1.238 ns that no corner has. No slew ECO repair was needed (0 pins over the limit).
+
+The change is in the flow from commit ``0a332fb`` on. The first sign-off of that layout failed on
+one buffer's output over its capacitance limit, which the slew ECO stage now mends on the
+extraction (commit ``cd18dac``, one ``sg13g2_buf_1`` to ``sg13g2_buf_2``); the layout after it is
+signed off at setup +0.064 ns and hold +0.047 ns, with 999 hold buffers and 833,040 um2 of cells
+(``runs/signoff_repair.rst``).
 
 Hold buffers by stage
 ---------------------
@@ -365,8 +368,10 @@ Hold buffers by stage
 Counted by name (``hold*``) in each stage's database, with the standard-cell area without fill
 (``sg13g2_*`` masters). Every stage of the top but the ECO hold round repairs with the mixed
 latency. Before: the layouts signed off until the rebuild (flows of ``187d527`` and ``a021615``);
-after: the rebuilt layouts of the flow of ``31c027c``. The after columns' area at the final stage equals sign-off's
-cell area (840,209 and 331,217 um2). The before columns are as this record gave them earlier,
+after: the rebuilt layouts of the flow of ``31c027c`` (release 1.0); repair per corner: the top
+built by the flow of ``cd18dac``, whose partition is that of release 1.0 byte for byte. The after
+and repair-per-corner columns' area at the final stage equals sign-off's cell area (840,209,
+833,040 and 331,217 um2). The before columns are as this record gave them earlier,
 counted another way (their final top, 837,122 um2, is 843,219 um2 in sign-off), so their areas
 compare only with each other.
 
@@ -376,41 +381,49 @@ compare only with each other.
    * - Stage
      - Top before: hold buffers, area (um2)
      - Top after
+     - Top, repair per corner
      - Partition before
      - Partition after
    * - placement
      - 0, 722,291
+     - 0, 721,580
      - 0, 721,580
      - 0, 303,627
      - 0, 303,627
    * - clock tree
      - 1,287, 825,643
      - 985, 820,637
+     - 602, 814,876
      - 73, 327,780
      - 97, 327,984
    * - global route
      - 1,636, 834,760
      - 1,466, 836,992
+     - 963, 830,130
      - 111, 330,673
      - 110, 331,110
    * - routed, first ECO
      - 1,684, 835,845
      - 1,491, 838,665
+     - 970, 831,389
      - 111, 330,673
      - 110, 331,217
    * - ECO hold round
      -
      - 1,512, 839,008
+     - 999, 831,862
      -
      -
    * - second and third ECO rounds (setup)
      - 1,716, 837,068
      - 1,512, 840,207
+     - 999, 833,038
      -
      -
    * - slew ECO, final
      - 1,716, 837,122
      - 1,512, 840,209
+     - 999, 833,040
      - 111, 330,673
      - 110, 331,217
 

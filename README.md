@@ -19,16 +19,16 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 
 Both levels are built by the committed flow and signed off: the partition `mode_fir` is
 **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
-the partition's level check included). They were first signed off by `signoff run --record` on
-the flow of commit `31c027c` (29 and 30 groups; `runs/signoff_rebuild.rst`). Release 1.0 was then
-built by `make signoff` from a fresh clone of commit `cfd859f` with an empty build folder (4 h 55
-min, `runs/clean_build.rst`): it rebuilt both layouts byte for byte, the hand-off set file for
-file, and gave SIGNOFF PASS at both levels again (30 and 31 groups, each `record` group finding
-the figures of `runs/signoff.csv` unchanged). Every own check passes on those layouts except the
-top's clock skew at slow (0.766 ns against the plan's 0.5), which stays listed in
-signoff/pending. `signoff run --release` was not run, since items stay open (below).
-Since then the top's repair stages read constraints of their own (repair per corner, below); the
-top that the flow now builds differs from the signed-off one and is not yet signed off.
+the partition's level check included), each by `signoff run --record` on the layouts that the
+flow of commit `cd18dac` builds (29 and 30 groups; `runs/signoff_repair.rst`). That flow repairs
+the top with each corner's own clock latency (`runs/repair_per_corner.rst`): against release 1.0
+the top has 999 hold buffers instead of 1,512 and 833,040 um2 of cells instead of 840,209, with
+setup +0.064 ns at slow (+0.182 before) and hold +0.047 ns at fast (+0.034 before). The
+partition's layout is that of release 1.0 byte for byte. Every own check passes on these layouts
+except the top's clock skew at slow (0.773 ns against the plan's 0.5), which stays listed in
+signoff/pending. `signoff run --release` was not run, since that item stays open (below).
+Release 1.0 (`runs/clean_build.rst`) was built by `make signoff` from a fresh clone with an empty
+build folder and rebuilt its layouts byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,55 +47,38 @@ top that the flow now builds differs from the signed-off one and is not yet sign
 | partition clock | trunk at 2x width and spacing, skew 0.3 ns, SRAMs 0.7 to 1.2 ns early | pass: skew 0.160 ns at slow, 0.084 ns at fast; SRAMs 1.13 ns ahead at slow, 0.49 ns at fast; trunk pass | `make check-clock-fir`, `make fir-trunk`, `runs/clock_tree_balance.rst` |
 | partition scan | every chain shifts | 2 of 2 chains on the final netlist | `make scan-fir` |
 | top routing | no overflow, no violation | 0 overflow, 0 violations, 0 antenna nets | `signoff` groups `routing`, `antenna` |
-| top setup, slow | slack >= 0 | +0.182 ns (func and bist), +4.435 ns (shift) | `runs/signoff_rebuild.rst` |
-| top hold | slack >= 0 | +0.034 ns at fast, +0.092 ns at typical | `runs/signoff_rebuild.rst` |
-| top electrical | Liberty limits | pass (28 of 28), worst slew 2.224 ns against 2.507 after the slew ECO | `signoff` group `electrical`, `runs/signoff_rebuild.rst` |
+| top setup, slow | slack >= 0 | +0.064 ns (func and bist), +4.341 ns (shift) | `runs/signoff_repair.rst` |
+| top hold | slack >= 0 | +0.047 ns at fast, +0.091 ns at typical | `runs/signoff_repair.rst` |
+| top electrical | Liberty limits | pass (28 of 28) after the slew and capacitance ECO | `signoff` group `electrical`, `runs/signoff_repair.rst` |
 | top clocks | built tree, slew, port skew | pass (30 of 30) | `signoff` group `clocks` |
 | top LVS, DRC | clean | LVS clean; DRC clean (590 rules, 1,982 s) | `signoff` groups `lvs`, `drc` |
-| top static IR drop | 1.1% | 0.516% at 173.3 mW (workload) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
-| top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.311 of the limit (a Metal1 strap of VSS), worst via 0.019; the report names the worst strap and via on every layer for each rail | `make current-top` |
-| current density and IR, merged grid | 60% of the LEF's limit at 1.25 times the current, 2% drop of both levels | pass: worst 0.314 of the limit (a Metal1 rail of the top's VSS), the partitions' TopVia1 0.070 and TopMetal1 0.021; drop 0.70% (VDD) and 0.68% (VSS) at 1.25 times peak, worst in `u_fir2` | `make check-grid-merged`, `runs/merged_grid.rst` |
-| top clock (own check) | skew 0.5 ns, insertion, SRAMs 0.70 (slow) and 0.35 ns (fast) early | insertion 3.067 to 3.832 ns at slow (pass); skew 0.766 ns at slow (**fail**), 0.465 ns at fast; map SRAMs 0.781 ns ahead at slow, 0.363 ns at fast (pass) | `make check-clock-top`, `runs/clock_tree_balance.rst` |
+| top static IR drop | 1.1% | 0.511% at 173.2 mW (workload) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
+| top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.272 of the limit (a Metal1 strap of VSS), worst via 0.026 (TopVia2); the report names the worst strap and via on every layer for each rail | `make current-top` |
+| current density and IR, merged grid | 60% of the LEF's limit at 1.25 times the current, 2% drop of both levels | pass: worst 0.293 of the limit (a Metal1 strap of a partition's VSS), the partitions' TopVia1 0.070 and TopMetal1 0.021; drop 0.70% (VDD) and 0.68% (VSS) at 1.25 times peak, worst in `u_fir2` | `make check-grid-merged`, `runs/signoff_repair.rst` |
+| top clock (own check) | skew 0.5 ns, insertion, SRAMs 0.70 (slow) and 0.35 ns (fast) early | insertion 3.070 to 3.843 ns at slow (pass); skew 0.773 ns at slow (**fail**), 0.394 ns at fast; map SRAMs 1.021 ns ahead at slow, 0.460 ns at fast (pass) | `make check-clock-top`, `runs/clock_tree_balance.rst` |
 | top trunk | 2x width and spacing | pass | `make top-trunk` |
-| top floorplan | keep-out, utilization, pin sides, layers | pass, 35.5% against 35% (44.7% final) | `make check-layout-top` |
+| top floorplan | keep-out, utilization, pin sides, layers | pass, 35.5% against 35% (44.3% final) | `make check-layout-top` |
 | top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
-| flat timing | both levels together | pass: setup +0.095 ns at slow, hold +0.034 ns at fast; across the partitions' boundary +0.095 ns setup, +0.097 ns hold | `make flat-timing` |
-| timing views | Liberty against the layout, 10 ps a port | pass at every corner, within 0.4 ps at both levels | `make check-views-fir`, `make check-views-top` |
+| flat timing | both levels together | pass: setup +0.064 ns at slow, hold +0.047 ns at fast, each the same as its level alone; across the partitions' boundary +0.623 ns setup, +0.135 ns hold | `make flat-timing` |
+| timing views | Liberty against the layout, 10 ps a port | pass at every corner, within 0.5 ps at both levels | `make check-views-fir`, `make check-views-top` |
 | TopMetal2 spacing | TM2.bR | pass in the top's GDS, partitions included | `scripts/tm2_spacing.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_rebuild.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_repair.rst` |
 
 Figures are from the sign-off runs and own checks on the layouts built by the flow of commit
-`31c027c`, run from that commit's worktree; the release run on a fresh clone of commit `cfd859f`,
-whose flow builds the same layouts byte for byte, gave every one of them again
-(`runs/clean_build.rst`). The
-top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signoff_rebuild.rst`.
+`cd18dac`, run from that commit's worktree (`runs/signoff_repair.rst`). The partition's rows are
+those of its run there, which gave the figures of its earlier runs unchanged (`runs/signoff_rebuild.rst`).
+The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/clean_build.rst`.
 
 ## What is open
 
-- The top's clock skew at slow: 0.766 ns over its registers against the plan's 0.5 (0.465 ns at
+- The top's clock skew at slow: 0.773 ns over its registers against the plan's 0.5 (0.394 ns at
   fast passes). The ends are whole leaves, the memory BIST's read registers beside the map macros
   (earliest) and the register file's read registers (latest); signoff/pending and
   `runs/clock_tree_balance.rst` give the figures and cause.
-- The flow's two-corner sessions still time the divided bus clock with one corner's source
-  latency, so its stages repair hold misses on `bus_clk` that neither corner has: the committed
-  clock tree stage's own report reads hold -0.242 ns (slow) and -1.019 ns (fast) after repair,
-  where each corner alone reads +0.077 and +0.018 ns. Sessions of one corner or one mode were
-  tried at both repair stages and cannot serve: each is blind to a check that another needs
-  (runs/repair_per_corner.rst). A fourth attempt gives the repairs constraints of their own,
-  with the bus registers on `core_clk` through their gate and two core cycles where `bus_clk`
-  gives them, under which both corners in one session read what each corner alone reads. Run on
-  the committed placement (scratch, 4 threads), its clock tree stage leaves 602 hold buffers
-  instead of 985 and its global-route stage 963 instead of 1,466, with 6,862 um2 less area and
-  setup 161 ps better at global route. Built to the end, the top had 999 hold buffers instead of
-  1,512 and 7,171 um2 less cell area, with setup +0.067 ns and hold +0.047 ns timed one corner at
-  a time. The flow now reads these constraints (`constraints/turmerica_bf/repair.sdc`); the
-  layout that it builds is not yet signed off, and the figures above are still those of the layout
-  built before the change.
-- The SRAM tap of the top's clock tree stage is chosen while its column buffer still loads the
-  trunk, which holds the registers' mean 0.3 ns late at that moment. The lead passes on the final
-  layout (0.363 ns at fast against 0.35) with 13 ps to spare; choosing the tap again once the buffer
-  has moved gave 0.455 ns at the stage (`runs/clock_tree_balance.rst`), and 0.453 ns together with
-  the repair constraints above; it is part of the same patch, not of the committed flow.
+- Setup at slow keeps +0.064 ns on the layout of the repair per corner, 118 ps less than at
+  release 1.0. The worst path is the table read multiplexer (`u_regs.coef_addr[1]` to
+  `u_engine.tbl_rdata[12]`), on which the ECO setup rounds stop on placement estimates
+  (`runs/signoff_repair.rst`).
 - Ten mutants that survive the bench (3 of 30 and 2 of 20 at the top, 3 of 30 and 2 of 20 in the
   partition) change nothing that the specification defines at the ports (`runs/mutants.rst`,
   read from the RTL, not proved); both levels pass the specification's thresholds.
@@ -103,8 +86,6 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
   the shift mode with `test_mode` at 1, and their check values are found with ideal input edges
   (up to 39 ps optimistic with 0.15 ns edges, `doc/integration.rst`). The top's layout was built on
   the partition's flow views, whose checks lack the partition's own 5% variation.
-- Setup across the partitions' boundary reads 0.087 ns worse flat (+0.095 ns) than in the top's
-  sign-off with the partition's views (+0.182 ns); both pass.
 - The merged-grid check gives all four partition copies the power of `u_fir0`, the one that the
   partition's power check simulates, and solves the typical corner's static drop only.
 - CI's early run of the top has no partition views, because CI does not route the partition, so
@@ -117,9 +98,9 @@ top's figures before the rebuild are in `runs/signoff_rerun.rst` and `runs/signo
 The tag `v1.0` marks the block as it is handed to chip integration: both levels signed off
 (SIGNOFF PASS) on layouts that the committed flow rebuilds byte for byte from a clean checkout,
 the hand-off set of `make handoff` with its IR and EM reports, and the integration notes
-(`doc/integration.rst`). The top's clock skew at slow (0.766 ns against the plan's 0.5) stays
-listed, and the repair per corner is prepared as a patch (`runs/trials/repair_per_corner`), not
-applied; both are in the list above. The release build is `runs/clean_build.rst`; the tagged
+(`doc/integration.rst`). At that tag the top's clock skew at slow (0.766 ns against the plan's
+0.5) stood listed, and the repair per corner was prepared as a patch
+(`runs/trials/repair_per_corner`), not applied; the flow has applied it since (Status above). The release build is `runs/clean_build.rst`; the tagged
 commit differs from the commit that it was run on (`cfd859f`) only in the README, `runs/`, the
 build comparison (`scripts/compare_builds.py` and its test) and the CI step list, none of which
 a stage of the flow reads.
@@ -132,7 +113,7 @@ a review or a failing test.
 | level | standard cells | macros | outline |
 |---|---|---|---|
 | `mode_fir` | 281,874 um2 at the floorplan (331,217 um2 of cells at sign-off) | 283,400 um2, four 256x48 SRAMs | core 1,397.28 x 763.56 um at 53%, die 1,417.44 x 786.24 um |
-| `turmerica_bf` | 663,849 um2 after scan replacement (840,209 um2 of cells at sign-off) | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,195.36 x 2,131.92 um (3:2), its cross sized for 35% |
+| `turmerica_bf` | 663,849 um2 after scan replacement (833,040 um2 of cells at sign-off) | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,195.36 x 2,131.92 um (3:2), its cross sized for 35% |
 
 ## Tools
 
