@@ -163,3 +163,21 @@ A clean clone of commit ``ceedc5b``, which adds the build comparison's test as a
 
 It took 20 minutes; the partition's sign-off step is again the whole critical path, 5 minutes
 longer than beside the smaller runs above.
+
+On a clean clone of commit ``c954fdc`` (the top's repair stages with their own constraints, and the
+slew ECO with the capacitance limit) with an empty ``HOME``, ``.ci/run`` passed all 10 steps in
+891 s (15 minutes), beside a clean build of the top at the lowest priority:
+
+::
+
+  signoff_fir  pass    891 s    4762 s CPU
+  signoff_top  pass    679 s    3396 s CPU
+  model        pass      4 s       4 s CPU
+  lock         pass      1 s       2 s CPU
+  four_state   pass      9 s       8 s CPU
+  compare_builds pass      6 s       3 s CPU
+  fir_flow     pass    218 s     381 s CPU
+  early_fir    pass     55 s      99 s CPU
+  top_synth    pass     68 s      66 s CPU
+  early_top    pass     95 s     179 s CPU
+  ci: 10 passed, 0 failed, 891 s

@@ -144,7 +144,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
-The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `ceedc5b` it passed all 10 steps in 20 minutes beside a build of the top at 12 threads (15 minutes on `086779b` beside smaller runs, `runs/ci_time.rst`).
+The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `c954fdc` with an empty `HOME` it passed all 10 steps in 15 minutes beside a build of the top at the lowest priority (20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
 `make signoff` on a fresh clone of commit `cfd859f` with an empty build folder took 4 h 55 min
 beside other runs: 43 minutes for the partition, 3 h 24 min for the top's build with the
 partition's sign-off (66 minutes) beside it, and 49 minutes for the top's sign-off (34 minutes) and
