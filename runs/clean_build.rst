@@ -116,3 +116,37 @@ differed from it, and were corrected:
 The duration is that of this machine with other runs beside it: 43 minutes for the partition,
 3 h 24 min for the top's build with the partition's sign-off beside it, and 49 minutes for the
 top's sign-off and the checks after it.
+
+Clean build after the repair per corner
+---------------------------------------
+
+The flow of the repair per corner was built again from a fresh clone with an empty build folder,
+at the lowest priority (``nice 19``) beside the sign-off runs of ``runs/signoff_repair.rst`` and a
+CI run. It ran ``make fir-gds fir-views fir-handoff-views top-gds handoff``, the build targets of
+``make signoff`` without the sign-off steps, in two parts: on the clone of commit ``0a332fb``
+(14,593 s, both levels from synthesis to the hand-off set), then, after a fast-forward of the same
+clone to ``f4497e5``, again (1,813 s), where every stage up to ``5_5_eco`` read ``inputs
+unchanged`` and the slew ECO stage with the capacitance limit, the final stage, extraction, the
+views and the hand-off set ran again. ``scripts/compare_builds.py`` against the build folder of
+the signed-off layouts (the build of ``cd18dac``):
+
+::
+
+  same mode_fir/6_final.odb, 6_final.gds, 6_final.def, 6_final.v, mode_fir.lef and the three views
+  same turmerica_bf/synth/1_synth.v, 3_place.odb, 4_cts.odb
+  differs turmerica_bf/5_1_grt.odb (intermediate, not failed)
+  same turmerica_bf/5_2_route.odb, 5_3_eco.odb, 5_4_hold.odb, 5_4_eco.odb, 5_5_eco.odb, 5_6_slew.odb
+  same turmerica_bf/6_final.odb, 6_final.gds, 6_final.def, 6_final.v, turmerica_bf.lef
+  41 of 47 hand-off files the same (logs and stamps left out)
+  FAIL missing handoff/reports/{merged_grid,mode_fir_em,mode_fir_ir,tap_currents,turmerica_bf_em,turmerica_bf_ir}.rpt
+  FAIL no step result in the reference build
+  compare_builds: FAIL, 7 failures
+
+Every layout file of both levels came out byte for byte the signed-off one, and every hand-off
+file that the build makes. The comparison fails, as it should, on the six IR and EM reports,
+which only the sign-off steps write, and on the step results, since neither folder ran ``make
+signoff`` as one command: the signed-off build's sign-off runs and checks were run one by one
+(``runs/signoff_repair.rst``), and the clean build ran none. The first run of the comparison
+stopped with a Python traceback where the reference folder had no step logs; it now reports that
+as a failure. ``make signoff`` as one command from a clean checkout was run for release 1.0 only
+(above).

@@ -125,7 +125,9 @@ def main(reference, new):
         failures += 1
     print('== steps of make signoff')
     logs_a, logs_b = os.path.join(reference, 'signoff', 'logs'), os.path.join(new, 'signoff', 'logs')
-    steps = sorted(name[:-len('.result')] for name in os.listdir(logs_a) if name.endswith('.result'))
+    steps = []
+    if os.path.isdir(logs_a):
+        steps = sorted(name[:-len('.result')] for name in os.listdir(logs_a) if name.endswith('.result'))
     if not steps:
         print('FAIL no step result in the reference build')
         failures += 1
