@@ -27,8 +27,10 @@ setup +0.064 ns at slow (+0.182 before) and hold +0.047 ns at fast (+0.034 befor
 partition's layout is that of release 1.0 byte for byte. Every own check passes on these layouts
 except the top's clock skew at slow (0.773 ns against the plan's 0.5), which stays listed in
 signoff/pending. `signoff run --release` was not run, since that item stays open (below).
-Release 1.0 (`runs/clean_build.rst`) was built by `make signoff` from a fresh clone with an empty
-build folder and rebuilt its layouts byte for byte.
+A build of this flow from a fresh clone with an empty build folder gave every layout file of both
+levels and every hand-off file that the build makes byte for byte (`runs/clean_build.rst`, last
+section); the sign-off runs and checks were not repeated on it. Release 1.0 was built by `make
+signoff` as one command from a fresh clone (`runs/clean_build.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,6 +94,16 @@ The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/cle
   the sign-off command times the top there without the partitions' paths and says so in a note.
   The full sign-off times them.
 - `signoff run --release` has not been run at either level, since the items above stay open.
+
+## Release 1.1
+
+The tag `v1.1` marks the block after the repair per corner: both levels signed off (SIGNOFF PASS
+by `signoff run --record`, `runs/signoff_repair.rst`) on layouts that the committed flow rebuilds
+byte for byte from a clean checkout, the hand-off set of `make handoff` with its IR and EM
+reports, and the integration notes. Against release 1.0 the partition is the same byte for byte;
+the top has 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, with setup
++0.064 ns (118 ps less) and hold +0.047 ns (13 ps more). The top's clock skew at slow (0.773 ns
+against the plan's 0.5) stays listed.
 
 ## Release 1.0
 
