@@ -67,8 +67,9 @@ signoff` as one command from a fresh clone (`runs/clean_build.rst`).
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_repair.rst` |
 
 Figures are from the sign-off runs and own checks on the layouts built by the flow of commit
-`cd18dac`, run from that commit's worktree (`runs/signoff_repair.rst`). The partition's rows are
-those of its run there, which gave the figures of its earlier runs unchanged (`runs/signoff_rebuild.rst`).
+`cd18dac`, run from that commit's worktree (`runs/signoff_repair.rst`). The partition's sign-off
+run was made from the worktree of `0a332fb`, whose partition flow is the same, and gave the
+figures of its earlier runs unchanged (`runs/signoff_rebuild.rst`).
 The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/clean_build.rst`.
 
 ## What is open
