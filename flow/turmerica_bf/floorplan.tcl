@@ -69,8 +69,18 @@ lassign [partition_strap_pattern $partition $column_layer] gap_centre strap_step
 set grid_x [expr {round($track_pitch_x * $dbu)}]
 set width [expr {round($die_width * $dbu / $grid_x) * $grid_x}]
 set shift [expr {($width - 2 * $gap_centre) % $strap_step}]
+set candidates [list [expr {$width - $shift}] [expr {$width + $strap_step - $shift}]]
+
+# An outline can also be given by its die width, which must keep the pattern.
+if {[info exists ::env(TOP_DIE_WIDTH)] && $::env(TOP_DIE_WIDTH) ne ""} {
+  set width [expr {round($::env(TOP_DIE_WIDTH) * $dbu)}]
+  if {($width - 2 * $gap_centre) % $strap_step != 0} {
+    error "die width $::env(TOP_DIE_WIDTH) um is off the partitions' TopMetal1 pattern"
+  }
+  set candidates [list $width]
+}
 set best_error ""
-foreach candidate [list [expr {$width - $shift}] [expr {$width + $strap_step - $shift}]] {
+foreach candidate $candidates {
   if {$candidate < round((2 * $partition_width + $spine_min_width) * $dbu)} {
     continue
   }

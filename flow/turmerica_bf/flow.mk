@@ -47,7 +47,7 @@ top-floorplan: top-synth top-libs top-views
 	  flow/turmerica_bf/floorplan.tcl flow/turmerica_bf/partition_straps.tcl flow/turmerica_bf/macros.tcl \
 	  flow/turmerica_bf/regions.tcl \
 	  flow/turmerica_bf/pins.tcl -- \
-	  $(TOP_OPENROAD) flow/turmerica_bf/floorplan.tcl
+	  $(if $(TOP_DIE_WIDTH),env TOP_DIE_WIDTH=$(TOP_DIE_WIDTH)) $(TOP_OPENROAD) flow/turmerica_bf/floorplan.tcl
 
 top-pdn: top-floorplan
 	@$(TOP_STAGE) $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/logs/2_pdn.log \
