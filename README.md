@@ -96,32 +96,24 @@ The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/cle
   The full sign-off times them.
 - `signoff run --release` has not been run at either level, since the items above stay open.
 
-## Release 1.1
+## Releases
 
-The tag `v1.1` marks the block after the repair per corner: both levels signed off (SIGNOFF PASS
-by `signoff run --record`, `runs/signoff_repair.rst`) on layouts that the committed flow rebuilds
-byte for byte from a clean checkout, the hand-off set of `make handoff` with its IR and EM
-reports, and the integration notes. Against release 1.0 the partition is the same byte for byte;
-the top has 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, with setup
-+0.064 ns (118 ps less) and hold +0.047 ns (13 ps more). The top's clock skew at slow (0.773 ns
-against the plan's 0.5) stays listed.
+Each release is named by its commit on `main`, which is all that a checkout of this repository
+holds. Check one out with `git checkout COMMIT`.
 
-## Release 1.0
+| release | commit | holds | sign-off record | clean-build record |
+|---|---|---|---|---|
+| RTL freeze | `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5` | the last change under `rtl/`; every later commit has the same RTL | those of 1.0 and 1.1, which are built from this RTL | those of 1.0 and 1.1 |
+| 1.0 | `f890c3393582ab39d208a6afc8b4e1bc612356a9` | both levels signed off (SIGNOFF PASS), the hand-off set of `make handoff` with its IR and EM reports, the integration notes; the top's skew at slow (0.766 ns) listed | `runs/signoff_rebuild.rst` | `runs/clean_build.rst`, first section: `make signoff` of `cfd859ff3c288cd398de68c7ef939c6a84adec65`, which differs from 1.0 only in the README, `runs/`, the build comparison and the CI step list |
+| 1.1 | `7fbf57abf389ab8f1cea37bd1e353faf0093243a` | 1.0 with the repair per corner in the top's flow: the partition byte for byte that of 1.0; the top with 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, setup +0.064 ns (118 ps less) and hold +0.047 ns (13 ps more); the top's skew at slow (0.773 ns) listed | `runs/signoff_repair.rst` (flow of `cd18dac6ae618228ceb8d96fec365ae93b60d879`) | `runs/clean_build.rst`, last section: the build targets of `make signoff` on a clone of `0a332fbee7b4708dd2873df919fde3c21abf5dbd` fast-forwarded to `f4497e5`, layouts byte for byte those signed off; its sign-off steps were not run there |
 
-The tag `v1.0` marks the block as it is handed to chip integration: both levels signed off
-(SIGNOFF PASS) on layouts that the committed flow rebuilds byte for byte from a clean checkout,
-the hand-off set of `make handoff` with its IR and EM reports, and the integration notes
-(`doc/integration.rst`). At that tag the top's clock skew at slow (0.766 ns against the plan's
-0.5) stood listed, and the repair per corner was prepared as a patch
-(`runs/trials/repair_per_corner`), not applied; the flow has applied it since (Status above). The release build is `runs/clean_build.rst`; the tagged
-commit differs from the commit that it was run on (`cfd859f`) only in the README, `runs/`, the
-build comparison (`scripts/compare_builds.py` and its test) and the CI step list, none of which
-a stage of the flow reads.
+Earlier versions of this file named the releases by the tags `rtl-freeze`, `v1.0` and `v1.1`,
+which are not in the repository as it is handed over. The commits above replace them.
 
 ## RTL freeze
 
-The RTL is frozen at the tag `rtl-freeze`. From there an RTL change needs a reason from a report,
-a review or a failing test.
+The RTL is frozen at commit `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5`. From there an RTL change
+needs a reason from a report, a review or a failing test.
 
 | level | standard cells | macros | outline |
 |---|---|---|---|
