@@ -100,40 +100,65 @@ CHECK_VIEWS_FIR_LIB ?= $(FIR_HANDOFF)/mode_fir_{view}.lib
 CHECK_VIEWS_TOP_SDC ?= $(TOP_VIEW_DIR)/flow.sdc
 CHECK_VIEWS_TOP_LIB ?= $(TOP_VIEW_LIBS)/turmerica_bf_{view}.lib
 CHECK_VIEWS_TOP_FIR ?= $(FIR_HANDOFF)
-check_views = mkdir -p $(CHECK_OUT)/views/$(1); \
+check_views = mkdir -p $(CHECK_OUT)/views/$(1)/$(4); \
 	failed=0; \
 	for corner in slow typ fast; do \
 	  for step in layout view; do \
-	    env $(CHECK_INPUTS) FIR_VIEWS=$(CHECK_VIEWS_TOP_FIR) VIEWS_LEVEL=$(1) VIEWS_SDC=$(2) VIEWS_LIB='$(3)' \
-	      VIEWS_OUT=$(CHECK_OUT)/views/$(1) VIEWS_STEP=$$step CORNER=$$corner $(CHECK_STA) scripts/check_timing_views.tcl 2>&1 \
-	      | tee $(CHECK_OUT)/views/$(1)/$${corner}_$$step.log; \
+	    env $(CHECK_INPUTS) FIR_VIEWS=$(5) VIEWS_LEVEL=$(1) VIEWS_SDC=$(2) VIEWS_LIB='$(3)' \
+	      VIEWS_OUT=$(CHECK_OUT)/views/$(1)/$(4) VIEWS_STEP=$$step CORNER=$$corner $(CHECK_STA) scripts/check_timing_views.tcl 2>&1 \
+	      | tee $(CHECK_OUT)/views/$(1)/$(4)/$${corner}_$$step.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || { failed=1; test $$step = view || break; }; \
 	  done; \
 	done; \
 	exit $$failed
 
+# The func and bist views, then the shift views
 .PHONY: check-views-fir check-views-top
 check-views-fir:
-	$(call check_views,mode_fir,$(CHECK_VIEWS_FIR_SDC),$(CHECK_VIEWS_FIR_LIB))
+	status=0; \
+	( $(call check_views,mode_fir,$(CHECK_VIEWS_FIR_SDC),$(CHECK_VIEWS_FIR_LIB),func_bist,) ) || status=1; \
+	( $(call check_views,mode_fir,$(FIR_HANDOFF)/sdc/shift.sdc,$(FIR_HANDOFF)/shift/mode_fir_{view}.lib,shift,) ) || status=1; \
+	exit $$status
 
 check-views-top:
-	$(call check_views,turmerica_bf,$(CHECK_VIEWS_TOP_SDC),$(CHECK_VIEWS_TOP_LIB))
+	status=0; \
+	( $(call check_views,turmerica_bf,$(CHECK_VIEWS_TOP_SDC),$(CHECK_VIEWS_TOP_LIB),func_bist,$(CHECK_VIEWS_TOP_FIR)) ) || status=1; \
+	( $(call check_views,turmerica_bf,$(TOP_VIEW_DIR)/shift.sdc,$(TOP_VIEW_LIBS)/shift/turmerica_bf_{view}.lib,shift,$(CHECK_VIEWS_TOP_FIR)/shift) ) || status=1; \
+	exit $$status
 
 # Merged grid of both levels
 # Each partition instance gets its own routed grid, cells and macros back in the top's layout, with
-# the workload power of the sign-off runs. Every strap and via and the drop of both levels together
-# are judged on one solve per net from the top's taps.
+# the workload power of the top's sign-off run for the top's cells and that of each copy's own
+# activity for the partitions. Every strap and via and the drop of both levels together are judged
+# on one solve per net from the top's taps.
 CHECK_GRID_TOP_ODB ?= build/turmerica_bf/6_final.odb
 CHECK_GRID_FIR_ODB ?= build/mode_fir/6_final.odb
 CHECK_GRID_TOP_POWER ?= $(SIGNOFF_OUT)/turmerica_bf/power/instances.tsv
-CHECK_GRID_FIR_POWER ?= $(SIGNOFF_OUT)/mode_fir/power/instances.tsv
+CHECK_GRID_COPIES := u_fir0 u_fir1 u_fir2 u_fir3
+COPY_POWER_OUT ?= $(CHECK_OUT)/copy_power
+CHECK_GRID_FIR_POWER ?= $(foreach copy,$(CHECK_GRID_COPIES),$(copy)=$(COPY_POWER_OUT)/$(copy).instances.tsv)
 CHECK_GRID_OUT ?= $(CHECK_OUT)/grid
 .PHONY: check-grid-merged
-check-grid-merged:
+check-grid-merged: $(filter $(COPY_POWER_OUT)/%,$(foreach entry,$(CHECK_GRID_FIR_POWER),$(lastword $(subst =, ,$(entry)))))
 	mkdir -p $(CHECK_GRID_OUT)
 	$(CHECK_PYTHON) scripts/merged_grid.py --top $(CHECK_GRID_TOP_ODB) --partition $(CHECK_GRID_FIR_ODB) \
 	  --top-power $(CHECK_GRID_TOP_POWER) --partition-power $(CHECK_GRID_FIR_POWER) --out $(CHECK_GRID_OUT) \
 	  2>&1 | tee $(CHECK_GRID_OUT)/merged_grid.log; exit $${PIPESTATUS[0]}
+
+# Power of each partition copy
+# The top's workload test runs with every copy as the partition's final netlist, and each copy's pin
+# activity over the top's power window gives its own per-instance power at the typical corner.
+COPY_POWER_WINDOW ?= shot_start_ns:shot_end_ns
+COPY_POWER_ARGS ?=
+COPY_POWER_FILES := $(foreach copy,$(CHECK_GRID_COPIES),$(COPY_POWER_OUT)/$(copy).instances.tsv)
+.PHONY: copy-power
+copy-power: $(COPY_POWER_FILES)
+
+$(COPY_POWER_FILES) &: build/mode_fir/6_final.v build/mode_fir/6_final.odb build/mode_fir/6_final_typ_1p20V_25C.spef \
+	  scripts/copy_power.py scripts/copy_power.tcl scripts/copy_power_main.cpp design.json
+	mkdir -p $(COPY_POWER_OUT)
+	scripts/copy_power.py --out $(COPY_POWER_OUT) --copies $(CHECK_GRID_COPIES) \
+	  --window $(COPY_POWER_WINDOW) $(COPY_POWER_ARGS) 2>&1 | tee $(COPY_POWER_OUT)/copy_power.log; exit $${PIPESTATUS[0]}
 
 # Trunk of the top, from the clock pin to the partitions' clock pins
 .PHONY: top-trunk

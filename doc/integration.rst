@@ -25,7 +25,10 @@ Hand-off set
      - abstracts: the block's pins on Metal2 to Metal4 (signals) and TopMetal2 (supply), the
        keep-out open above TopMetal1; the partition's supply pins on TopMetal1
    * - ``turmerica_bf_{slow,typ,fast}.lib``, ``mode_fir_{slow,typ,fast}.lib``
-     - one Liberty view per corner for the block and for the partition, as described below
+     - one Liberty view per corner for the block and for the partition in the ``func`` and
+       ``bist`` modes, as described below
+   * - ``turmerica_bf_shift_{slow,typ,fast}.lib``, ``mode_fir_shift_{slow,typ,fast}.lib``
+     - the same for scan shift
    * - ``turmerica_bf.v``, ``mode_fir.v``
      - the final netlists without physical cells, for timing and simulation; the top's holds the
        partition as a module of its own
@@ -89,51 +92,114 @@ partition as a cell.
      - 1.32 V, -40 C
      - 0.88 times the nominal capacitance
 
-The views are written from the block's implementation constraints, in which ``test_mode`` is 0
-and ``scan_en`` and every SRAM's ``A_BIST_EN`` are left free, at the functional periods. They
-therefore cover the ``func`` and ``bist`` modes together, with ``scan_en`` timed in one core
-cycle, which is stricter than the shift clock needs. They do not cover the ``shift`` mode with
-``test_mode`` at 1, whose reset bypass and 20 MHz scan paths the chip times from the block's
-netlist, SPEF and ``shift`` SDC.
+There are two views at each corner, one for the functional and BIST modes and one for scan shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip mode
+     - Views
+     - Written from
+   * - ``func``, ``bist``
+     - ``turmerica_bf_<corner>.lib``, ``mode_fir_<corner>.lib``
+     - the implementation constraints: ``test_mode`` at 0, ``scan_en`` and every SRAM's
+       ``A_BIST_EN`` free, at the functional periods, so ``scan_en`` is timed in one core cycle,
+       which is stricter than the shift clock needs
+   * - ``shift``
+     - ``turmerica_bf_shift_<corner>.lib``, ``mode_fir_shift_<corner>.lib``
+     - the ``shift`` constraints: ``test_mode`` and ``scan_en`` at 1, the reset ports held high,
+       both clocks at 20 MHz
+
+The shift views have the same cell name and pins as the others, so the chip swaps the library
+and keeps its netlist. In the block's shift views ``test_mode``, ``scan_en`` and the three reset
+ports carry no arcs, since the shift constraints hold them at 1. The top's shift views are
+written with the partitions read through the partition's shift views, in which ``rst_core_n``
+is timed as a ``clk_core`` input.
+
+Input transitions
+~~~~~~~~~~~~~~~~~
+
+The check arcs depend on the edges that the chip brings to the pins. A slow data edge delays the
+block's first stage, and a slow clock edge delays the block's whole clock tree, which moves every
+check and every output by about the same amount. Every view therefore states a ``max_transition`` on
+each input and clock pin, and the chip must keep its edges within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - ``max_transition``
+     - Table points (ns)
+   * - ``turmerica_bf``
+     - every data input
+     - 0.4 ns
+     - 0.01, 0.4
+   * - ``turmerica_bf``
+     - ``clk_core``, ``clk_acq``
+     - 0.2 ns
+     - 0.01, 0.2
+   * - ``mode_fir``
+     - every data input
+     - 2.5 ns
+     - 0.01, 0.4, 1.2, 2.5
+   * - ``mode_fir``
+     - ``clk_core``
+     - 0.2 ns
+     - 0.01, 0.1, 0.2
+
+The block's limits are what a chip's drivers and clock tree can be expected to give. The
+partition's come from what the top gives it in place: at slow, the top's routed drivers bring up
+to 2.17 ns to the partitions' data pins (372 of 428 over 0.3 ns), under the kit's own limit of
+2.5 ns, and the trunk brings 0.07 ns to their clock pins. Beyond a limit the tables are
+extrapolated and no check covers them.
 
 A view holds:
 
-- the clock-to-output arcs, as tables over the output load, without on-chip variation. The
-  chip's own 5% derate (``set_timing_derate -cell_delay``, early 0.95 and late 1.05) applies to
-  them as to any cell and then gives the layout's derated figure.
-- the setup and hold of every input against ``clk_core`` or ``clk_acq``, as single values.
-  These carry the 5% of the block's own data path and clock tree, because a ``-cell_delay``
-  derate in the chip does not reach check arcs. The chip must therefore set no ``-cell_check``
-  derate on this cell. For example, ``shot_trig`` at slow needs 2.369 ns of hold after the
-  clock edge at the block's pin, the variation included.
+- the clock-to-output arcs, as tables over the clock pin's transition and the output load,
+  without on-chip variation. The chip's own 5% derate (``set_timing_derate -cell_delay``,
+  early 0.95 and late 1.05) applies to them as to any cell and then gives the layout's derated
+  figure. At slow a clock edge of 0.2 ns instead of 0.01 ns makes every output 0.09 to 0.10 ns
+  later, at both levels.
+- the setup and hold of every input against ``clk_core`` or ``clk_acq``, as tables over the
+  input pin's own transition and the clock pin's. Each point of a table is a timing run of its
+  own on the layout, with ``set_input_transition`` at that point on every input and clock pin.
+  The values carry the 5% of the block's own data path and clock tree, because a
+  ``-cell_delay`` derate in the chip does not reach check arcs. The chip must therefore set no
+  ``-cell_check`` derate on this cell. For example, in the partition at slow a 2.5 ns edge at a
+  data input adds 0.47 to 0.75 ns to its setup and takes 0.36 to 0.68 ns from its hold, and a
+  0.2 ns clock edge takes 0.09 ns from every setup and adds 0.10 ns to every hold.
 - the reset bound. ``rst_core_n``, ``rst_bus_n`` and ``rst_acq_n`` are asynchronous and bounded
   inside to 7.5 ns from the port to the first synchronizer stage, without the clock tree. Each
-  has a setup arc that holds the wire and that stage's own check (0.50 ns for ``rst_core_n`` at
-  slow) and no hold arc. The chip meets the bound with ``set_max_delay 7.5
+  has a setup arc that holds the wire and that stage's own check (0.51 ns for ``rst_core_n`` at
+  slow with ideal edges) and no hold arc. The chip meets the bound with ``set_max_delay 7.5
   -ignore_clock_latency`` from its reset source to the pin, as the block's own SDC bounds it
   from the port, or by timing the reset as a ``clk_core`` input, which is stricter by the
-  block's clock insertion (about 3.3 ns at slow).
+  block's clock insertion (about 3.3 ns at slow). The shift views have no such bound.
 - ``VDD`` and ``VSS`` as pg_pins, on a voltage map of the corner.
-- the insertion delay of ``clk_core`` and ``clk_acq`` as clock tree path arcs.
+- the insertion delay of ``clk_core`` and ``clk_acq`` as clock tree path arcs, as tables over the
+  clock pin's transition.
 
 A view leaves out:
 
 - ``bus_clk``. The AXI ports' arcs are against ``clk_core``, since a timing model has no arcs for
   a clock made inside the block. The AXI paths have two ``clk_core`` cycles (the ``bus_phase``
   rule below), which the chip's constraints must state as a multicycle path.
-- the input driving cell and the output load, which are the chip's. The check values are found
-  with an ideal edge at every input and at the clock pins, so the slew that the chip brings to a
-  pin does not reach the block's first stage. With 0.15 ns at every pin of the partition, the
-  checks of the five ports tried grow by up to 14 ps in setup and 39 ps in hold (the removal of
-  ``rst_core_n`` at slow), and the chip should keep that much margin where its edges are that
-  slow.
+- the input driving cell and the output load, which are the chip's. The transition that the
+  chip's driver gives at a pin enters through the tables.
 - any on-chip variation other than 5%. A chip that derates differently gets its own figure on
   the output arcs but the block's 5% in the checks.
 
 ``make check-views-top`` and ``make check-views-fir`` time each view, at each corner, in a
 wrapper under the layout's own constraints and derates, and compare the worst setup and hold
-slack of every port with the layout's. Every figure lies within 0.5 ps of the layout's (the limit
-is 10 ps).
+slack of every port, inputs and outputs, with the layout's. Each port is timed with an ideal edge
+and then with the clock pins and the data inputs each at 0.01 ns or at their
+``max_transition``, in all four combinations. The limit is 10 ps a figure. On the views of the
+current layouts every figure at these points lies within 2 ps of the layout's, at both levels, in
+both modes and at every corner. Between the points the views interpolate. With both transitions
+at half their limit the partition's views lie within 4 ps of the layout, and the block's within
+18 ps, optimistic in the setup of its inputs, because its tables have only the two ends of each
+range. The check reports that condition without judging it.
 
 Clocks
 ------
@@ -271,10 +337,13 @@ Caveats
 What the chip should know that the views and reports above do not show by themselves (the
 figures are from the sign-off runs and own checks of the layouts in ``runs/signoff_repair.rst``):
 
-- The Liberty views cover ``func`` and ``bist``, not ``shift`` with ``test_mode`` at 1; the chip
-  times shift from the netlist, SPEF and ``shift`` SDC (Timing views above).
-- The views' check values are found with ideal edges at the block's pins; with 0.15 ns edges they
-  grow by up to 14 ps (setup) and 39 ps (hold) (Timing views above).
+- The Liberty views of ``func`` and ``bist`` are not those of ``shift``. A chip that times scan
+  shift with the block as a cell must read the ``shift`` views (Timing views above).
+- The views hold for edges up to each pin's ``max_transition``, 0.4 ns at the block's data
+  inputs and 0.2 ns at its clock pins. A clock edge of 0.2 ns makes every output about 0.1 ns
+  later at slow than an ideal one. Halfway along both ranges the block's views are up to 18 ps
+  optimistic in the setup of its inputs, so the chip should keep that much setup margin at the
+  block's pins (Timing views above).
 - Timed flat, with every partition from its own netlist and SPEF, each endpoint group reads at
   least what its level alone reads: setup +0.064 ns at slow at the top's endpoints, as in the
   top's sign-off with the partition's views, and +0.623 ns on paths across the partitions'

@@ -140,23 +140,38 @@ fir-views: fir-final
 # The chip and the top's sign-off time the partition by these. The constraints are the flow's
 # without the input driving cell, the output load and the scan enable's multicycle path, and
 # each check arc is then taken from the derated timing of the layout (see timing_view.tcl). The
-# views above stay as the top's layout stages read them.
+# views above stay as the top's layout stages read them. The shift views are written from the
+# shift constraints into their own folder, under the same file names, so that the top's shift
+# views read them by MODE_FIR_VIEWS.
+# The top drives the partition's inputs with up to 2.17 ns at slow, most of them over 0.3 ns,
+# so the inputs take the kit's own limit of 2.5 ns. The clock pin sees 0.07 ns from the trunk.
 FIR_HANDOFF ?= $(FIR_BUILD)/handoff
-FIR_HANDOFF_SDC = $(FIR_HANDOFF)/sdc/clock.sdc $(FIR_HANDOFF)/sdc/ports.sdc $(FIR_HANDOFF)/sdc/flow.sdc
+FIR_HANDOFF_SDC = $(FIR_HANDOFF)/sdc/clock.sdc $(FIR_HANDOFF)/sdc/ports.sdc $(FIR_HANDOFF)/sdc/flow.sdc \
+	$(FIR_HANDOFF)/sdc/shift.sdc
+FIR_VIEW_INPUT_SLEWS := 0.01 0.4 1.2 2.5
+FIR_VIEW_CLOCK_SLEWS := 0.01 0.1 0.2
+FIR_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='$(FIR_VIEW_INPUT_SLEWS)' VIEW_CLOCK_SLEWS='$(FIR_VIEW_CLOCK_SLEWS)' \
+	VIEW_INPUT_MAX_TRANSITION=2.5 VIEW_CLOCK_MAX_TRANSITION=0.2
+FIR_VIEW_OPENROAD := env DESIGN=mode_fir openroad -no_init -threads 3 -exit
 
 fir-handoff-views: fir-final
-	mkdir -p $(FIR_HANDOFF)/sdc
+	mkdir -p $(FIR_HANDOFF)/sdc $(FIR_HANDOFF)/shift
 	sed -e '/set_driving_cell/d' -e '/set_load/d' constraints/mode_fir/clock.sdc > $(FIR_HANDOFF)/sdc/clock.sdc.new
 	cp constraints/mode_fir/ports.sdc $(FIR_HANDOFF)/sdc/ports.sdc.new
 	sed -e '/set_multicycle_path/d' constraints/mode_fir/flow.sdc > $(FIR_HANDOFF)/sdc/flow.sdc.new
+	cp constraints/mode_fir/shift.sdc $(FIR_HANDOFF)/sdc/shift.sdc.new
 	for sdc in $(FIR_HANDOFF_SDC); do $(call replace_changed,$$sdc); done
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
-	  $(FIR_STAGE) $(FIR_HANDOFF)/mode_fir_$$corner.lib $(FIR_HANDOFF)/logs/timing_view_$$corner.log \
-	    $(FIR_BUILD)/6_final.odb $(FIR_BUILD)/6_final_$$corner_name.spef $(FIR_HANDOFF_SDC) $(FIR_LIBS) $(FIR_COMMON) \
-	    flow/scripts/timing_view.tcl -- \
-	    env CORNER=$$corner VIEW_SDC=$(FIR_HANDOFF)/sdc/flow.sdc VIEW_LIB=$(FIR_HANDOFF)/mode_fir_$$corner.lib \
-	    $(FIR_OPENROAD) flow/scripts/timing_view.tcl || exit 1; \
+	  for mode in func_bist shift; do \
+	    if [ $$mode = shift ]; then dir=$(FIR_HANDOFF)/shift; sdc=shift.sdc; name=mode_fir_shift_$$corner; \
+	    else dir=$(FIR_HANDOFF); sdc=flow.sdc; name=mode_fir_$$corner; fi; \
+	    $(FIR_STAGE) $$dir/mode_fir_$$corner.lib $(FIR_HANDOFF)/logs/timing_view_$${mode}_$$corner.log \
+	      $(FIR_BUILD)/6_final.odb $(FIR_BUILD)/6_final_$$corner_name.spef $(FIR_HANDOFF_SDC) $(FIR_LIBS) $(FIR_COMMON) \
+	      flow/scripts/timing_view.tcl -- \
+	      env CORNER=$$corner VIEW_SDC=$(FIR_HANDOFF)/sdc/$$sdc VIEW_LIB=$$dir/mode_fir_$$corner.lib VIEW_LIBRARY=$$name \
+	      $(FIR_VIEW_TRANSITIONS) $(FIR_VIEW_OPENROAD) flow/scripts/timing_view.tcl || exit 1; \
+	  done; \
 	done
 
 # Checks

@@ -201,3 +201,207 @@ largest check of five ports (``smp_data[28]``, ``smp_valid``, ``coef_wdata[0]``,
 of ``rst_core_n``, and by up to 14 and 30 ps at fast. The kit's density rules were not
 run, since the partition has no metal fill yet. The abstract states no antenna area, so the top
 relies on the diodes at the inputs.
+
+Tables over input and clock transition
+--------------------------------------
+
+The check arcs above were found with an ideal edge at every input and at the clock pin, so a
+slow edge from the top did not reach them. In place the edges are far from ideal. An OpenSTA
+session on the top's routed netlist with its slow SPEF, the partition's hand-off views and the
+``func`` constraints read the slew at every input pin of the four partitions:
+
+.. list-table:: Slew at the partitions' input pins in the top's layout, slow corner
+   :header-rows: 1
+
+   * - Pins
+     - Slew (ns)
+     - Driver
+   * - 428 data inputs
+     - up to 2.17; 415 over 0.2, 372 over 0.3, 249 over 0.5, 84 over 1.0, 6 over 1.5
+     - top cells, ``test_mode`` straight from the top's port
+   * - ``u_fir2/coef_wdata[11]``, the worst
+     - 2.174
+     - ``sg13g2_buf_4``
+   * - ``u_fir0/test_mode``
+     - 1.975
+     - the top's ``test_mode`` port, unbuffered
+   * - ``clk_core`` of each partition
+     - 0.073 at most
+     - the trunk
+
+The top's sign-off holds these nets to the kit's ``max_transition`` of 2.5074 ns. The partition's
+inputs therefore declare 2.5 ns, and its clock pin 0.2 ns.
+
+A slow clock edge delays the partition's whole tree. With ``set_input_transition`` on
+``clk_core`` in a session of the partition's layout at slow, the latest ``flt_valid`` moves as
+follows:
+
+.. list-table:: Arrival of ``flt_valid`` against the clock pin's transition, slow (ns)
+   :header-rows: 1
+
+   * - Transition at ``clk_core``
+     - 0
+     - 0.01
+     - 0.05
+     - 0.1
+     - 0.2
+     - 0.3
+   * - Latest arrival
+     - 2.515
+     - 2.521
+     - 2.546
+     - 2.576
+     - 2.623
+     - 2.662
+
+To keep this under the check's 10 ps the clock pin would need edges of about 0.015 ns, well
+under the 0.07 ns that the trunk gives, so the clock-to-output and insertion arcs are tables
+over the clock pin's transition instead.
+
+``flow/scripts/timing_view.tcl`` now writes one model with ideal edges and one at each clock
+point, and runs the derated search once at every pair of an input and a clock point, with that
+transition on every input and on the clock pin in the same run. A port's paths start at that
+port alone, so one run serves every port. Each check arc becomes a table over the constrained
+pin's transition (0.01, 0.4, 1.2 and 2.5 ns) and the clock pin's (0.01, 0.1 and 0.2 ns), each
+delay arc a table over the clock pin's transition and the load, and each insertion arc a table
+over the clock pin's transition. The search with ideal edges and without derates must still
+give the writer's value within 1 ps for every arc, and did for all 422 (414 in the shift views).
+``make fir-handoff-views`` wrote the six views (three corners, two modes) in 13 min 25 s with 3 threads, each search taking 6 to 15 s. From the slow log:
+
+::
+
+  422 check arcs replaced by tables over input transitions 0.01 0.4 1.2 2.5 ns and clock transitions 0.01 0.1 0.2 ns, supplies VSS VDD as pg_pins
+  note: setup arcs, clock transition 0.01 to 0.2 ns: -0.0919 to -0.0894 ns
+  note: setup arcs, input transition 0.01 to 2.5 ns: +0.4682 to +0.7519 ns
+  note: hold arcs, clock transition 0.01 to 0.2 ns: +0.0988 to +0.1016 ns
+  note: hold arcs, input transition 0.01 to 2.5 ns: -0.6803 to -0.3580 ns
+
+.. list-table:: Change of the check arcs over each range, func and bist views (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, input 0.01 to 2.5 ns
+     - Hold, input 0.01 to 2.5 ns
+     - Setup, clock 0.01 to 0.2 ns
+     - Hold, clock 0.01 to 0.2 ns
+   * - slow
+     - +0.468 to +0.752
+     - -0.680 to -0.358
+     - -0.092 to -0.089
+     - +0.099 to +0.102
+   * - typ
+     - +0.313 to +0.583
+     - -0.527 to -0.254
+     - -0.074 to -0.072
+     - +0.079 to +0.082
+   * - fast
+     - +0.168 to +0.419
+     - -0.379 to -0.152
+     - -0.056 to -0.055
+     - +0.060 to +0.062
+
+A slow data edge costs setup and gives hold. A slow clock edge does the reverse on the checks
+and makes every output later by about as much, so at the top it costs hold on the paths out of
+the partition.
+
+The views check
+~~~~~~~~~~~~~~~
+
+``make check-views-fir`` now times every port at the ideal edge and then with the clock pin and
+the data inputs each at 0.01 ns or at the view's ``max_transition``, in the four combinations.
+It also reports, without judging it, the condition with both at half their limit (1.25 and
+0.1 ns here), which shows how well the tables interpolate. The port budgets count from a register's clock arrival, which moves with
+the clock pin's transition in the layout and not in the wrapper, so each slack is compared with
+the outside held at the wrapper's value. On the views above it passes at every corner, for both
+modes:
+
+.. list-table:: View minus layout, largest difference of any port figure (ns)
+   :header-rows: 1
+
+   * - Views
+     - Corner
+     - Figures per condition
+     - Ideal edge
+     - Four ends of the range
+     - Both at half the limit (not judged)
+   * - func and bist
+     - slow
+     - 630
+     - 0.0015
+     - 0.0004
+     - 0.0041
+   * - func and bist
+     - typ
+     - 630
+     - 0.0019
+     - 0.0001
+     - 0.0035
+   * - func and bist
+     - fast
+     - 630
+     - 0.0019
+     - 0.0001
+     - 0.0023
+   * - shift
+     - slow
+     - 622
+     - 0.0015
+     - 0.0002
+     - 0.0041
+   * - shift
+     - typ
+     - 622
+     - 0.0018
+     - 0.0001
+     - 0.0035
+   * - shift
+     - fast
+     - 622
+     - 0.0016
+     - 0.0000
+     - 0.0023
+
+The whole check of both modes took 4 min 25 s with 3 threads. From the slow corner of the func
+and bist views:
+
+::
+
+  pass: slow, ideal: worst slack difference 0.0015 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  pass: slow, clocks low, inputs max: worst slack difference 0.0004 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  pass: slow, clocks max, inputs low: worst slack difference 0.0004 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  pass: slow, clocks max, inputs max: worst slack difference 0.0004 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  note: slow, clocks mid, inputs mid: worst slack difference 0.0041 ns over 630 figures, 0 over 0.010 ns (not judged)
+
+The figures at the ideal edge differ by up to 2 ps because the tables start at 0.01 ns and are
+extrapolated to 0 there.
+
+``tests/views/ideal_edge.sh`` writes a view of the slow corner with one point of 0 ns on each
+axis (``tests/cases/views_ideal_edge.env``), which is the previous method with the same limits,
+and runs the check on it. The check must fail at the ends of the range and pass at the ideal
+edge, and it does:
+
+::
+
+  pass: slow, ideal: worst slack difference 0.0004 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  pass: slow, clocks low, inputs low: worst slack difference 0.0062 ns over 630 figures, 0 over (limit <= 0.010 ns)
+  FAIL: slow, clocks low, inputs max: worst slack difference 0.7522 ns over 630 figures, 422 over (limit <= 0.010 ns)
+  FAIL: slow, clocks max, inputs low: worst slack difference 0.1078 ns over 630 figures, 630 over (limit <= 0.010 ns)
+  FAIL: slow, clocks max, inputs max: worst slack difference 0.6621 ns over 630 figures, 630 over (limit <= 0.010 ns)
+  pass: the check fails on the view with ideal edges, in 3 of 4 transition conditions and not at the ideal edge
+
+With 2.5 ns at the data inputs the old view is optimistic by 0.47 to 0.75 ns in their setup, and
+with 0.2 ns at the clock pin by 0.10 ns in every input's hold and 0.11 ns in every output's setup
+(view minus layout, positive is optimistic). The test took 1 min 13 s.
+
+Shift views
+~~~~~~~~~~~
+
+``make fir-handoff-views`` also writes the partition's shift views into
+``build/mode_fir/handoff/shift``, from the ``shift`` constraints less the driving cell and the
+output load, with the same tables and limits. ``test_mode`` and ``scan_en`` are held at 1 there
+and have no arcs, so each shift view has 414 check arcs against 422. The check passes on them as
+on the others (table above). ``make handoff`` copies them as ``mode_fir_shift_<corner>.lib``.
+
+The top's sign-off takes one partition view per corner for all of its modes, so its ``shift``
+mode still times the partitions through the func and bist views. The shift views were checked
+against the partition's own layout only. Nothing checks the tables beyond each pin's ``max_transition``.

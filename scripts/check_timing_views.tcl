@@ -36,8 +36,9 @@ file mkdir $corner_dir
 
 # Limits
 # A port's slack in the view must lie within 10 ps of the layout's. The view's check arcs are
-# scalars, and its output arcs are tables over load on the output driver's own axis, which
-# follow the layout's delay calculation within 2 ps between no load and 20 fF at slow.
+# tables over the input and clock transitions, and its output arcs tables over the clock
+# transition and the load on the output driver's own axis, which follow the layout's delay
+# calculation within 2 ps between no load and 20 fF at slow.
 set tolerance 0.010
 # The outside of a port (input arrival, output required time) is made the same in both
 # sessions, so a difference beyond rounding means that the wrapper's constraints are wrong.
@@ -55,7 +56,8 @@ proc judge {condition text} {
 
 # Worst slack of every port, by check and transition
 # An input is timed from the port, an output to it. Each figure holds the slack, the outside
-# figure and the endpoint or startpoint of the worst path.
+# figure (the arrival at an input, the required time at an output) and the endpoint or
+# startpoint of the worst path.
 proc port_figures {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -85,7 +87,7 @@ proc port_figures {} {
             set outside [get_property [lindex $points 0] arrival]
             set other [get_full_name [get_property $end endpoint]]
           } else {
-            set outside [get_property [lindex $points end] required]
+            set outside [sta::time_sta_ui [$end data_required_time]]
             set other [get_full_name [get_property $end startpoint]]
           }
           set worst [list $slack $outside $other]
@@ -105,6 +107,94 @@ proc port_list {} {
     lappend ports [get_full_name $port] [get_property $port direction]
   }
   return $ports
+}
+
+# Declared transition limits of the view's input pins
+# Every input and clock pin must state one. The ports are timed at an ideal edge and at both ends
+# of each pin's range: the views' lowest table point, 0.01 ns, and its max_transition, on the
+# data inputs and the clock pins in each combination.
+set lowest_transition 0.01
+proc view_limits {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set limits [dict create]
+  set inputs {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(pin|bus|pg_pin)\("([^"]+)"\)} $line -> group name]} {
+      set pin [expr {$group eq "pin" ? $name : ""}]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    if {[regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+      lappend inputs $pin
+    }
+    if {[regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> limit]} {
+      dict set limits $pin $limit
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set pin ""
+    }
+  }
+  return [list $limits [lsort -unique $inputs]]
+}
+
+# Conditions: name, then the clock pins' and the data inputs' transition, each ideal, low, mid
+# (half the limit) or max. Between the table points a view interpolates, so the condition in the
+# middle of both ranges shows the tables' resolution and is reported but not judged.
+set conditions {
+  ideal ideal ideal
+  {clocks low, inputs low} low low
+  {clocks low, inputs max} low max
+  {clocks max, inputs low} max low
+  {clocks max, inputs max} max max
+  {clocks mid, inputs mid} mid mid
+}
+set reported_only {{clocks mid, inputs mid}}
+
+proc clock_port_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
+
+# Each input port gets its transition for one condition
+proc apply_condition {clock_end input_end limits} {
+  set clock_names [clock_port_names]
+  set groups [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set end [expr {$name in $clock_names ? $clock_end : $input_end}]
+    if {$end eq "low"} {
+      set value $::lowest_transition
+    } elseif {$end eq "max"} {
+      set value [dict get $limits $name]
+    } elseif {$end eq "mid"} {
+      set value [expr {[dict get $limits $name] / 2.0}]
+    } else {
+      set value 0
+    }
+    dict lappend groups $value $port
+  }
+  dict for {value ports} $groups {
+    set_input_transition $value $ports
+  }
+}
+
+proc condition_figures {limits} {
+  set figures [dict create]
+  foreach {name clock_end input_end} $::conditions {
+    apply_condition $clock_end $input_end $limits
+    dict set figures $name [port_figures]
+  }
+  apply_condition ideal ideal $limits
+  return $figures
 }
 
 if {$step eq "layout"} {
@@ -152,10 +242,30 @@ if {$step eq "layout"} {
   }
   write_sdc -digits 6 $layout_sdc
 
-  set figures [port_figures]
-  judge {[dict size $figures]} "[dict size $figures] port figures found in the layout"
+  # Transition limits of the view
+  set view_lib [input VIEWS_LIB]
+  lassign [view_limits $view_lib] limits view_inputs
+  set unlimited [lmap name $view_inputs {expr {[dict exists $limits $name] ? [continue] : $name}}]
+  judge {![llength $unlimited]} [string trimright "[llength $unlimited] input pins of the view without max_transition (limit 0) [lrange $unlimited 0 [expr {$ports_shown - 1}]]"]
+  set unknown [lmap port [all_inputs] {expr {[dict exists $limits [get_full_name $port]] ? [continue] : [get_full_name $port]}}]
+  if {[llength $unknown]} {
+    puts "FAIL: [llength $unknown] layout inputs have no max_transition in $view_lib, so their range is unknown: [lrange $unknown 0 [expr {$ports_shown - 1}]]"
+    exit 1
+  }
+  set clock_names [clock_port_names]
+  set by_limit [dict create]
+  dict for {name limit} $limits {
+    dict lappend by_limit "[expr {$name in $clock_names ? "clock" : "input"}] $limit" $name
+  }
+  dict for {class names} $by_limit {
+    puts "note: [lindex $class 0] pins at max_transition [lindex $class 1] ns: [llength $names] ([lrange $names 0 3][expr {[llength $names] > 4 ? " ..." : ""}])"
+  }
+
+  set figures [condition_figures $limits]
+  set count [tcl::mathop::+ {*}[lmap {name found} $figures {dict size $found}]]
+  judge {$count} "$count port figures found in the layout under [dict size $figures] transition conditions"
   set timed [dict create]
-  foreach key [dict keys $figures] {
+  foreach key [dict keys [dict get $figures ideal]] {
     dict set timed [lindex $key 0] 1
   }
   foreach clock [all_clocks] {
@@ -170,7 +280,7 @@ if {$step eq "layout"} {
     dict set sources $file [file mtime $file]
   }
   set channel [open $record_file w]
-  puts $channel [list corner $corner sources $sources references $references ports [port_list] figures $figures]
+  puts $channel [list corner $corner sources $sources references $references ports [port_list] limits $limits figures $figures]
   close $channel
   puts "$failures failures"
   exit [expr {$failures ? 1 : 0}]
@@ -196,6 +306,7 @@ if {[dict get $record corner] ne $corner || [llength $stale]} {
 }
 set references [dict get $record references]
 set layout_figures [dict get $record figures]
+set limits [dict get $record limits]
 
 # View and its wrapper
 # The wrapper ties every pin of the view's cell to a port of the same name.
@@ -203,6 +314,10 @@ set view_lib [input VIEWS_LIB]
 set newer [dict keys [dict filter [dict get $record sources] script {file time} {expr {$time > [file mtime $view_lib]}}]]
 if {[llength $newer]} {
   puts "FAIL: $view_lib is older than [join $newer {, }], so it was not written from this layout"
+  exit 1
+}
+if {[lindex [view_limits $view_lib] 0] ne $limits} {
+  puts "FAIL: $view_lib declares other transition limits than the layout step timed (run VIEWS_STEP=layout again)"
   exit 1
 }
 read_liberty $view_lib
@@ -422,74 +537,102 @@ foreach entry $wrapper_commands {
 close $channel
 read_sdc $sdc
 
-# Comparison
-set view_figures [port_figures]
-set outside_errors {}
-set no_arc {}
-set extra_arcs {}
-set differences {}
-set worst_difference 0.0
-dict for {key layout} $layout_figures {
-  if {![dict exists $view_figures $key]} {
-    lappend no_arc $key
+# Comparison, condition by condition
+# The port budgets count from a register's clock arrival, which in the layout moves with the
+# clock pin's transition and in the wrapper stays at its ideal-edge value. The chip's side of a
+# port does not move with the block's tree, so each slack is compared with the outside held at
+# the wrapper's value, and the outsides themselves must agree at the ideal edge.
+set all_figures [condition_figures $limits]
+set channel [open $corner_dir/differences.txt w]
+puts $channel "# condition, port check transition: layout slack, view slack, view minus layout (ns)"
+set worst_overall 0.0
+foreach {condition clock_end input_end} $conditions {
+  set view_figures [dict get $all_figures $condition]
+  set condition_layout [dict get $layout_figures $condition]
+  set outside_errors {}
+  set no_arc {}
+  set extra_arcs {}
+  set differences {}
+  set worst_difference 0.0
+  set shifts {}
+  dict for {key layout} $condition_layout {
+    if {![dict exists $view_figures $key]} {
+      lappend no_arc $key
+      continue
+    }
+    set view [dict get $view_figures $key]
+    lassign $key name side
+    set shift [expr {[lindex $view 1] - [lindex $layout 1]}]
+    if {$condition eq "ideal" && abs($shift) > $outside_tolerance} {
+      lappend outside_errors [format "%s (%.4f, layout %.4f)" $key [lindex $view 1] [lindex $layout 1]]
+    }
+    lappend shifts $shift
+    set sign [expr {([dict get $view_ports $name] eq "input") == ($side eq "max") ? 1 : -1}]
+    set difference [expr {[lindex $view 0] - [lindex $layout 0] + $sign * $shift}]
+    set worst_difference [expr {max($worst_difference, abs($difference))}]
+    lappend differences [list $key $difference [lindex $layout 0] [lindex $view 0] [lindex $layout 2]]
+  }
+  dict for {key view} $view_figures {
+    if {![dict exists $condition_layout $key]} {
+      lappend extra_arcs $key
+    }
+  }
+  foreach entry [lsort -index 0 $differences] {
+    lassign $entry key difference layout view
+    puts $channel [format "%s, %s: %.4f %.4f %+.4f" $condition $key $layout $view $difference]
+  }
+
+  puts "condition $condition"
+  if {$condition eq "ideal"} {
+    judge {![llength $outside_errors]} [string trimright "$condition: [llength $outside_errors] ports whose outside differs between the sessions by over [format %.3f $outside_tolerance] ns (limit 0) [lrange $outside_errors 0 [expr {$ports_shown - 1}]]"]
+  } elseif {[llength $shifts]} {
+    puts [format "note: %s: the layout's reference registers move the outside by %+.4f to %+.4f ns, which the comparison takes out" \
+      $condition [expr {-[tcl::mathfunc::max {*}$shifts]}] [expr {-[tcl::mathfunc::min {*}$shifts]}]]
+  }
+  judge {![llength $no_arc]} [string trimright "$condition: [llength $no_arc] layout figures without an arc in the view (limit 0) [lrange $no_arc 0 [expr {$ports_shown - 1}]]"]
+  judge {![llength $extra_arcs]} [string trimright "$condition: [llength $extra_arcs] view figures that the layout does not time (limit 0) [lrange $extra_arcs 0 [expr {$ports_shown - 1}]]"]
+
+  # Differences by class of check
+  set classes [dict create]
+  foreach entry $differences {
+    lassign $entry key difference
+    lassign $key name side transition
+    set class "[dict get {input from output to} [dict get $view_ports $name]] $side"
+    dict lappend classes $class $difference
+  }
+  foreach class [lsort [dict keys $classes]] {
+    set values [dict get $classes $class]
+    set over [llength [lmap value $values {expr {abs($value) > $tolerance ? 1 : [continue]}}]]
+    puts [format "note: %s ports, %s: %d figures, view minus layout %+.4f to %+.4f ns, %d over %.3f ns" \
+      [lindex $class 0] [dict get {max setup min hold} [lindex $class 1]] [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $tolerance]
+  }
+
+  set over {}
+  foreach entry $differences {
+    if {abs([lindex $entry 1]) > $tolerance} {
+      lappend over [list [expr {abs([lindex $entry 1])}] {*}$entry]
+    }
+  }
+  set over [lsort -real -decreasing -index 0 $over]
+  if {$condition in $reported_only} {
+    puts [format "note: %s, %s: worst slack difference %.4f ns over %d figures, %d over %.3f ns (not judged)" \
+      $corner $condition $worst_difference [llength $differences] [llength $over] $tolerance]
     continue
   }
-  set view [dict get $view_figures $key]
-  if {abs([lindex $view 1] - [lindex $layout 1]) > $outside_tolerance} {
-    lappend outside_errors [format "%s (%.4f, layout %.4f)" $key [lindex $view 1] [lindex $layout 1]]
+  judge {$worst_difference <= $tolerance} [format "%s, %s: worst slack difference %.4f ns over %d figures, %d over (limit <= %.3f ns)" \
+    $corner $condition $worst_difference [llength $differences] [llength $over] $tolerance]
+  foreach entry [lrange $over 0 [expr {$ports_shown - 1}]] {
+    lassign $entry size key difference layout view other
+    lassign $key name side transition
+    puts [format "note:   %s %s %s: layout %.4f ns, view %.4f ns, difference %+.4f ns (worst path %s)" $name \
+      [dict get {max setup min hold} $side] $transition $layout $view $difference $other]
   }
-  set difference [expr {[lindex $view 0] - [lindex $layout 0]}]
-  set worst_difference [expr {max($worst_difference, abs($difference))}]
-  lappend differences [list $key $difference [lindex $layout 0] [lindex $view 0] [lindex $layout 2]]
-}
-dict for {key view} $view_figures {
-  if {![dict exists $layout_figures $key]} {
-    lappend extra_arcs $key
-  }
-}
-set channel [open $corner_dir/differences.txt w]
-puts $channel "# port check transition: layout slack, view slack, view minus layout (ns)"
-foreach entry [lsort -index 0 $differences] {
-  lassign $entry key difference layout view
-  puts $channel [format "%s: %.4f %.4f %+.4f" $key $layout $view $difference]
+  set worst_overall [expr {max($worst_overall, $worst_difference)}]
 }
 close $channel
-
-judge {![llength $outside_errors]} [string trimright "[llength $outside_errors] ports whose outside differs between the sessions by over [format %.3f $outside_tolerance] ns (limit 0) [lrange $outside_errors 0 [expr {$ports_shown - 1}]]"]
-judge {![llength $no_arc]} [string trimright "[llength $no_arc] layout figures without an arc in the view (limit 0) [lrange $no_arc 0 [expr {$ports_shown - 1}]]"]
-judge {![llength $extra_arcs]} [string trimright "[llength $extra_arcs] view figures that the layout does not time (limit 0) [lrange $extra_arcs 0 [expr {$ports_shown - 1}]]"]
-
-# Differences by class of check
-set classes [dict create]
-foreach entry $differences {
-  lassign $entry key difference
-  lassign $key name side transition
-  set class "[dict get {input from output to} [dict get $view_ports $name]] $side"
-  dict lappend classes $class $difference
-}
-foreach class [lsort [dict keys $classes]] {
-  set values [dict get $classes $class]
-  set over [llength [lmap value $values {expr {abs($value) > $tolerance ? 1 : [continue]}}]]
-  puts [format "note: %s ports, %s: %d figures, view minus layout %+.4f to %+.4f ns, %d over %.3f ns" \
-    [lindex $class 0] [dict get {max setup min hold} [lindex $class 1]] [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $tolerance]
-}
-
-set over {}
-foreach entry $differences {
-  if {abs([lindex $entry 1]) > $tolerance} {
-    lappend over [list [expr {abs([lindex $entry 1])}] {*}$entry]
-  }
-}
-set over [lsort -real -decreasing -index 0 $over]
-judge {$worst_difference <= $tolerance} [format "%s: worst slack difference %.4f ns over %d figures, %d over (limit <= %.3f ns)" \
-  $corner $worst_difference [llength $differences] [llength $over] $tolerance]
-foreach entry [lrange $over 0 [expr {$ports_shown - 1}]] {
-  lassign $entry size key difference layout view other
-  lassign $key name side transition
-  puts [format "note:   %s %s %s: layout %.4f ns, view %.4f ns, difference %+.4f ns (worst path %s)" $name \
-    [dict get {max setup min hold} $side] $transition $layout $view $difference $other]
-}
+puts [format "note: %s: worst slack difference %.4f ns over the %d judged conditions" $corner $worst_overall \
+  [expr {[llength $conditions] / 3 - [llength $reported_only]}]]
 
 puts "$failures failures"
 exit [expr {$failures ? 1 : 0}]

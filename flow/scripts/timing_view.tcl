@@ -1,10 +1,33 @@
-# Hand-off timing view of one level at one corner
+# Hand-off timing view of one level at one corner and mode
 
 source flow/scripts/common.tcl
 set corner $::env(CORNER)
 set view_sdc $::env(VIEW_SDC)
 set view_lib $::env(VIEW_LIB)
+set library_name [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : "${design}_$corner"}]
 set written_lib [file rootname $view_lib].written.lib
+
+# Transition points and limits
+# The check arcs are tables over the constrained pin's transition and the clock pin's, and the
+# clock-to-output and insertion arcs tables over the clock pin's. Each point is a timing run of
+# its own. The limits are written as max_transition on every input and clock pin.
+foreach name {VIEW_INPUT_SLEWS VIEW_CLOCK_SLEWS VIEW_INPUT_MAX_TRANSITION VIEW_CLOCK_MAX_TRANSITION} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set input_slews $::env(VIEW_INPUT_SLEWS)
+set clock_slews $::env(VIEW_CLOCK_SLEWS)
+set input_limit $::env(VIEW_INPUT_MAX_TRANSITION)
+set clock_limit $::env(VIEW_CLOCK_MAX_TRANSITION)
+foreach {name points limit} [list inputs $input_slews $input_limit clocks $clock_slews $clock_limit] {
+  if {[lsort -real -unique $points] ne $points || [lindex $points 0] < 0 || [lindex $points end] > $limit} {
+    puts "FAIL: transition points of the $name ($points) must rise from 0 or more to at most $limit ns"
+    exit 1
+  }
+}
+
 foreach lib [dict get $view_corner_libs $corner] {
   read_liberty $lib
 }
@@ -13,12 +36,66 @@ read_corner_spefs $build_dir/6_final $corner
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Model as the writer makes it
+set clock_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_names [get_full_name $source]
+  }
+}
+set clock_ports [get_ports -quiet $clock_names]
+set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_names ? [continue] : $port}}]
+
+# Models as the writer makes them
 # write_timing_model sets the derates aside while it works, so its check arcs leave out the 5%
 # of the block's own data path and clock tree. A parent's -cell_delay derate reaches the model's
 # delay arcs but not its check arcs, so the delay arcs stay as written and every check arc is
-# found again below from the derated timing of the layout.
-write_timing_model -library_name ${design}_$corner -cell_name $design $written_lib
+# found again below from the derated timing of the layout. The model with ideal edges gives the
+# arcs and the scalars that the search is checked against, and one model at each clock point
+# gives the delay and insertion arcs at that point.
+write_timing_model -library_name $library_name -cell_name $design $written_lib
+set clock_models {}
+foreach slew $clock_slews {
+  set model [file rootname $view_lib].written_clock_$slew.lib
+  set_input_transition $slew $clock_ports
+  write_timing_model -library_name $library_name -cell_name $design $model
+  lappend clock_models $model
+}
+set_input_transition 0 $clock_ports
+
+# Delay tables of a model, by pin, related pin, timing type and table
+proc delay_tables {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set tables [dict create]
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  foreach line [split $text \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {$type in {rising_edge falling_edge min_clock_tree_path max_clock_tree_path}
+        && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+      dict set tables [list $pin $related $type $table] [split [string map {" " ""} $values] ,]
+    }
+  }
+  return $tables
+}
+set base_tables [delay_tables $written_lib]
+set point_tables [lmap model $clock_models {delay_tables $model}]
+foreach tables $point_tables slew $clock_slews {
+  if {[lsort [dict keys $tables]] ne [lsort [dict keys $base_tables]]} {
+    puts "FAIL: the model at a clock transition of $slew ns has other delay arcs than the one with ideal edges"
+    exit 1
+  }
+}
 
 # Latency-free bounds from ports
 # A set_max_delay -ignore_clock_latency from a port is written as a setup arc with the clock tree
@@ -90,25 +167,43 @@ proc margins {port derated} {
   return $found
 }
 
-set clock_sources {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_sources [get_full_name $source]
+proc all_margins {derated} {
+  set found [dict create]
+  foreach port $::inputs {
+    set found [dict merge $found [margins $port $derated]]
   }
-}
-set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_sources ? [continue] : $port}}]
-set derated_margins [dict create]
-foreach port $inputs {
-  set derated_margins [dict merge $derated_margins [margins $port 1]]
+  return $found
 }
 
-# The same search without derates must give the writer's own arcs, which shows that it follows
-# the paths that the writer took.
-unset_timing_derate
-set written_margins [dict create]
-foreach port $inputs {
-  set written_margins [dict merge $written_margins [margins $port 0]]
+# Derated search at every point
+# Every input gets the same transition in one run, since the paths of a port start at that port
+# alone.
+set derated_margins [dict create]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach input_slew $input_slews {
+    set_input_transition $input_slew $inputs
+    set start [clock seconds]
+    dict set derated_margins [list $input_slew $clock_slew] [all_margins 1]
+    puts [format "note: derated search, inputs at %s ns and clocks at %s ns: %d arcs in %d s" $input_slew \
+      $clock_slew [dict size [dict get $derated_margins [list $input_slew $clock_slew]]] [expr {[clock seconds] - $start}]]
+  }
 }
+set first_point [list [lindex $input_slews 0] [lindex $clock_slews 0]]
+set arc_keys [lsort [dict keys [dict get $derated_margins $first_point]]]
+dict for {point found} $derated_margins {
+  if {[lsort [dict keys $found]] ne $arc_keys} {
+    puts "FAIL: the derated search at input and clock transitions $point finds other arcs than at $first_point"
+    exit 1
+  }
+}
+
+# The same search with ideal edges and without derates must give the writer's own arcs, which
+# shows that it follows the paths that the writer took.
+set_input_transition 0 $clock_ports
+set_input_transition 0 $inputs
+unset_timing_derate
+set written_margins [all_margins 0]
 
 # Supply pins
 set supplies [dict create]
@@ -119,9 +214,79 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Table text
+# An axis of one point is left out, so that a single point gives the writer's own form.
+proc number_list {values} {
+  return [join [lmap value $values {format %.5f $value}] ", "]
+}
+
+proc table_lines {indent header axes rows} {
+  set axes [lmap axis $axes {expr {[llength $axis] > 1 ? $axis : [continue]}}]
+  set lines [list "$indent$header \{"]
+  set index 0
+  foreach axis $axes {
+    lappend lines "$indent  index_[incr index](\"[number_list $axis]\");"
+  }
+  set rows [concat {*}$rows]
+  if {[llength $axes] == 2} {
+    set width [llength [lindex $axes 1]]
+    set quoted {}
+    for {set start 0} {$start < [llength $rows]} {incr start $width} {
+      lappend quoted "\"[number_list [lrange $rows $start [expr {$start + $width - 1}]]]\""
+    }
+    lappend lines "$indent  values([join $quoted ", \\\n$indent         "]);"
+  } else {
+    lappend lines "$indent  values(\"[number_list $rows]\");"
+  }
+  lappend lines "$indent\}"
+  return $lines
+}
+
+proc template_name {variables} {
+  return [join [lmap variable $variables {dict get {constrained_pin_transition constrained
+    related_pin_transition related input_net_transition input total_output_net_capacitance load} $variable}] _]
+}
+
+proc template_lines {variables axes} {
+  set kept {}
+  set index 0
+  set lines {}
+  foreach variable $variables axis $axes {
+    if {[llength $axis] > 1} {
+      lappend kept $variable
+    }
+  }
+  if {![llength $kept]} {
+    return {}
+  }
+  lappend lines "  lu_table_template([template_name $kept]) \{"
+  foreach variable $variables axis $axes {
+    if {[llength $axis] > 1} {
+      incr index
+      lappend lines "    variable_$index : $variable;" "    index_$index\(\"[number_list $axis]\");"
+    }
+  }
+  lappend lines "  \}"
+  return $lines
+}
+
+proc table_header {table variables axes} {
+  set kept {}
+  foreach variable $variables axis $axes {
+    if {[llength $axis] > 1} {
+      lappend kept $variable
+    }
+  }
+  return [expr {[llength $kept] ? "$table\([template_name $kept]\)" : "$table\(scalar\)"}]
+}
+
 # Rewrite
-# Each check value of the written model is compared with the search and replaced by its derated
-# figure. The supply pins become pg_pins on a voltage map of the corner's voltage.
+# Each check value of the model with ideal edges is compared with the search and replaced by its
+# table of derated figures. Each delay and insertion table becomes a table over the clock pin's
+# transition, one row from each clock point's model. Every input and clock pin gets its limit,
+# and the supply pins become pg_pins on a voltage map of the corner's voltage.
+set check_variables {constrained_pin_transition related_pin_transition}
+set delay_variables {input_net_transition total_output_net_capacitance}
 set channel [open $written_lib]
 set lines [split [read $channel] \n]
 close $channel
@@ -129,18 +294,39 @@ set output {}
 set failures 0
 set replaced [dict create]
 set corrections [dict create]
+set slew_effects [dict create]
 set pin ""
+set pin_header 0
 set related ""
 set check_type ""
-set transition ""
+set delay_type ""
 set skip_depth 0
-foreach line $lines {
+set loads {}
+set in_template 0
+
+# The end of a table group and the values in it
+proc table_end {start} {
+  set values {}
+  for {set index $start} {$index < [llength $::lines]} {incr index} {
+    set line [lindex $::lines $index]
+    if {[regexp {^\s*values\("([^"]+)"\)} $line -> text]} {
+      set values [split [string map {" " ""} $text] ,]
+    }
+    if {[regexp {^\s*\}} $line]} {
+      return [list $index $values]
+    }
+  }
+  return [list $index $values]
+}
+
+for {set line_index 0} {$line_index < [llength $lines]} {incr line_index} {
+  set line [lindex $lines $line_index]
   if {$skip_depth} {
     incr skip_depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
     continue
   }
   if {[regexp {^\s*comment\s*:} $line]} {
-    lappend output "  comment : \"Written by flow/scripts/timing_view.tcl: write_timing_model on the final layout, check arcs from its derated timing\";"
+    lappend output "  comment : \"Written by flow/scripts/timing_view.tcl: write_timing_model on the final layout, check arcs from its derated timing at each input and clock transition\";"
     continue
   }
   if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage]} {
@@ -150,8 +336,29 @@ foreach line $lines {
     }
     continue
   }
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    set in_template 1
+  }
+  if {$in_template} {
+    lappend output $line
+    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+      set loads [split [string map {" " ""} $values] ,]
+    }
+    if {[regexp {^\s*\}} $line]} {
+      set in_template 0
+      lappend output {*}[template_lines $check_variables [list $input_slews $clock_slews]]
+      lappend output {*}[template_lines $delay_variables [list $clock_slews $loads]]
+      lappend output {*}[template_lines [list input_net_transition] [list $clock_slews]]
+    }
+    continue
+  }
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin_header 0
+  }
   if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent pin]} {
     set check_type ""
+    set delay_type ""
+    set pin_header 1
     if {[dict exists $supplies $pin]} {
       lappend output "${indent}pg_pin(\"$pin\") \{" "$indent  pg_type : [dict get $supplies $pin];" \
         "$indent  voltage_name : \"$pin\";" "$indent\}"
@@ -159,33 +366,78 @@ foreach line $lines {
       continue
     }
   }
+  if {$pin_header && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+    lappend output $line "${indent}max_transition : [expr {$pin in $clock_names ? $clock_limit : $input_limit}];"
+    set pin_header 0
+    continue
+  }
   if {[regexp {^\s*timing\(\)} $line]} {
+    set pin_header 0
     set related ""
     set check_type ""
+    set delay_type ""
   }
   regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
   if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> kind edge]} {
     set check_type [list [dict get {setup max hold min} $kind] [dict get {rising rise falling fall} $edge]]
   }
-  regexp {^\s*(rise|fall)_constraint\(} $line -> transition
-  if {$check_type ne "" && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head value tail]} {
+  regexp {^\s*timing_type\s*:\s*(rising_edge|falling_edge|min_clock_tree_path|max_clock_tree_path)\s*;} $line -> delay_type
+
+  # Check tables
+  if {$check_type ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)\s*\{} $line -> indent transition]} {
+    lassign [table_end $line_index] line_index values
     set key [list $pin $related {*}$check_type $transition]
-    if {![dict exists $derated_margins $key] || ![dict exists $written_margins $key]} {
+    if {![dict exists $derated_margins $first_point $key] || ![dict exists $written_margins $key]} {
       puts "FAIL: $key: the written model has an arc that the derated search did not find"
       incr failures
-    } elseif {abs([dict get $written_margins $key] - $value) > 0.001} {
-      puts [format "FAIL: %s: the search without derates gives %.5f ns, the writer %s ns" $key [dict get $written_margins $key] $value]
-      incr failures
-    } else {
-      set margin [dict get $derated_margins $key]
-      set line [format "%s%.5f%s" $head $margin $tail]
-      dict set replaced $key 1
-      dict lappend corrections [lindex $check_type 0] [list [expr {$margin - $value}] $key]
+      continue
     }
+    if {abs([dict get $written_margins $key] - $values) > 0.001} {
+      puts [format "FAIL: %s: the search without derates gives %.5f ns, the writer %s ns" $key [dict get $written_margins $key] $values]
+      incr failures
+      continue
+    }
+    set rows {}
+    foreach input_slew $input_slews {
+      set row {}
+      foreach clock_slew $clock_slews {
+        lappend row [dict get $derated_margins [list $input_slew $clock_slew] $key]
+      }
+      lappend rows $row
+    }
+    set axes [list $input_slews $clock_slews]
+    lappend output {*}[table_lines $indent [table_header ${transition}_constraint $check_variables $axes] $axes $rows]
+    dict set replaced $key 1
+    set side [lindex $check_type 0]
+    dict lappend corrections $side [list [expr {[lindex $rows 0 0] - $values}] $key]
+    dict lappend slew_effects "$side input" [list [expr {[lindex $rows end 0] - [lindex $rows 0 0]}] $key]
+    dict lappend slew_effects "$side clock" [list [expr {[lindex $rows 0 end] - [lindex $rows 0 0]}] $key]
+    continue
+  }
+
+  # Delay and insertion tables
+  if {$delay_type ne "" && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)\s*\{} $line -> indent table]} {
+    lassign [table_end $line_index] line_index values
+    set key [list $pin $related $delay_type $table]
+    if {[dict get $base_tables $key] ne $values} {
+      puts "FAIL: $key: the delay table could not be read back from the model"
+      incr failures
+      continue
+    }
+    set rows [lmap tables $point_tables {dict get $tables $key}]
+    if {$delay_type in {rising_edge falling_edge}} {
+      set variables $delay_variables
+      set axes [list $clock_slews $loads]
+    } else {
+      set variables [list input_net_transition]
+      set axes [list $clock_slews]
+    }
+    lappend output {*}[table_lines $indent [table_header $table $variables $axes] $axes $rows]
+    continue
   }
   lappend output $line
 }
-dict for {key margin} $derated_margins {
+dict for {key margin} [dict get $derated_margins $first_point] {
   if {![dict exists $replaced $key]} {
     puts "FAIL: $key: the derated search finds an arc that the written model does not have"
     incr failures
@@ -197,14 +449,22 @@ if {$supply_types ne {primary_ground primary_power} || [llength [lsearch -all $o
   incr failures
 }
 
-puts "[dict size $replaced] check arcs replaced, supplies [dict keys $supplies] as pg_pins"
+puts "[dict size $replaced] check arcs replaced by tables over input transitions $input_slews ns and clock transitions $clock_slews ns, supplies [dict keys $supplies] as pg_pins"
 dict for {side entries} $corrections {
   set entries [lsort -real -index 0 $entries]
-  puts [format "note: %s arcs, derated minus written: %+.4f to %+.4f ns (largest %s)" \
+  puts [format "note: %s arcs, derated at the first point minus written: %+.4f to %+.4f ns (largest %s)" \
     [dict get {max setup min hold} $side] [lindex $entries 0 0] [lindex $entries end 0] [lindex $entries end 1]]
 }
+foreach class [lsort [dict keys $slew_effects]] {
+  lassign $class side axis
+  set entries [lsort -real -index 0 [dict get $slew_effects $class]]
+  set ends [expr {$axis eq "input" ? "[lindex $input_slews 0] to [lindex $input_slews end]" : "[lindex $clock_slews 0] to [lindex $clock_slews end]"}]
+  puts [format "note: %s arcs, %s transition %s ns: %+.4f to %+.4f ns (largest %s, smallest %s)" \
+    [dict get {max setup min hold} $side] $axis $ends [lindex $entries 0 0] [lindex $entries end 0] \
+    [lindex $entries end 1] [lindex $entries 0 1]]
+}
 dict for {port bound} $bounds {
-  dict for {key margin} $derated_margins {
+  dict for {key margin} [dict get $derated_margins $first_point] {
     if {[lindex $key 0] eq $port} {
       puts [format "note: %s bound %s ns: arc %.5f ns, written %.5f ns" $key $bound $margin [dict get $written_margins $key]]
     }

@@ -219,6 +219,11 @@ top-clean:
 TOP_VIEW_DIR ?= $(TOP_BUILD)/views
 TOP_VIEW_LIBS ?= $(TOP_BUILD)
 TOP_VIEW_SDC = $(addprefix $(TOP_VIEW_DIR)/,$(notdir $(TOP_SDC)))
+# The chip's drivers are taken to give at most 0.4 ns at the data inputs and 0.2 ns at the
+# clock pins. Each point is a timing run of its own, 1 to 1.5 minutes at this level.
+TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
+	VIEW_INPUT_MAX_TRANSITION=0.4 VIEW_CLOCK_MAX_TRANSITION=0.2
+TOP_VIEW_THREADS ?= 3
 HANDOFF := build/handoff
 
 .PHONY: top-abstract top-timing-views handoff
@@ -229,7 +234,7 @@ top-abstract: top-final top-timing-views
 	  $(TOP_OPENROAD) flow/scripts/abstract.tcl
 
 top-timing-views: top-final fir-handoff-views
-	mkdir -p $(TOP_VIEW_DIR)
+	mkdir -p $(TOP_VIEW_DIR) $(TOP_VIEW_LIBS)/shift
 	for sdc in $(TOP_SDC); do \
 	  sed -e '/set_driving_cell/d' -e '/set_load/d' -e '/set_multicycle_path.*scan_en/d' \
 	    -e 's/^set bus_clock_divided 1/set bus_clock_divided 0/' -e 's/^set axi_clock bus_clk/set axi_clock core_clk/' \
@@ -238,12 +243,18 @@ top-timing-views: top-final fir-handoff-views
 	done
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
-	  $(TOP_STAGE) $(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib $(TOP_VIEW_LIBS)/logs/6_timing_view_$$corner.log \
-	    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_$$corner_name.spef $(TOP_VIEW_SDC) $(TOP_LIBS) \
-	    $(FIR_HANDOFF)/mode_fir_$$corner.lib $(TOP_COMMON) flow/scripts/timing_view.tcl -- \
-	    env CORNER=$$corner VIEW_SDC=$(TOP_VIEW_DIR)/flow.sdc VIEW_LIB=$(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib \
-	    DESIGN=turmerica_bf MODE_FIR_VIEWS=$(FIR_HANDOFF) openroad -no_init -threads $(TOP_THREADS) -exit \
-	    flow/scripts/timing_view.tcl || exit 1; \
+	  for mode in func_bist shift; do \
+	    if [ $$mode = shift ]; then dir=$(TOP_VIEW_LIBS)/shift; fir=$(FIR_HANDOFF)/shift; sdc=shift.sdc; \
+	      name=turmerica_bf_shift_$$corner; log=6_timing_view_shift_$$corner; \
+	    else dir=$(TOP_VIEW_LIBS); fir=$(FIR_HANDOFF); sdc=flow.sdc; name=turmerica_bf_$$corner; \
+	      log=6_timing_view_$$corner; fi; \
+	    $(TOP_STAGE) $$dir/turmerica_bf_$$corner.lib $(TOP_VIEW_LIBS)/logs/$$log.log \
+	      $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_$$corner_name.spef $(TOP_VIEW_SDC) $(TOP_LIBS) \
+	      $$fir/mode_fir_$$corner.lib $(TOP_COMMON) flow/scripts/timing_view.tcl -- \
+	      env CORNER=$$corner VIEW_SDC=$(TOP_VIEW_DIR)/$$sdc VIEW_LIB=$$dir/turmerica_bf_$$corner.lib VIEW_LIBRARY=$$name \
+	      $(TOP_VIEW_TRANSITIONS) DESIGN=turmerica_bf MODE_FIR_VIEWS=$$fir \
+	      openroad -no_init -threads $(TOP_VIEW_THREADS) -exit flow/scripts/timing_view.tcl || exit 1; \
+	  done; \
 	done
 
 # The hand-off set: both levels' GDS, abstracts, Liberty per corner, netlists (without and with
@@ -258,6 +269,8 @@ handoff: top-gds top-abstract fir-gds fir-views fir-handoff-views
 	cp $(TOP_BUILD)/turmerica_bf.lef $(MODE_FIR_VIEWS)/mode_fir.lef $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  cp $(TOP_VIEW_LIBS)/turmerica_bf_$$corner.lib $(FIR_HANDOFF)/mode_fir_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  cp $(TOP_VIEW_LIBS)/shift/turmerica_bf_$$corner.lib $(HANDOFF)/turmerica_bf_shift_$$corner.lib || exit 1; \
+	  cp $(FIR_HANDOFF)/shift/mode_fir_$$corner.lib $(HANDOFF)/mode_fir_shift_$$corner.lib || exit 1; \
 	done
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/turmerica_bf.v
 	cp $(MODE_FIR_VIEWS)/6_final.v $(HANDOFF)/mode_fir.v

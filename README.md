@@ -62,7 +62,7 @@ signoff` as one command from a fresh clone (`runs/clean_build.rst`).
 | top floorplan | keep-out, utilization, pin sides, layers | pass, 35.5% against 35% (44.3% final) | `make check-layout-top` |
 | top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
 | flat timing | both levels together | pass: setup +0.064 ns at slow, hold +0.047 ns at fast, each the same as its level alone; across the partitions' boundary +0.623 ns setup, +0.135 ns hold | `make flat-timing` |
-| timing views | Liberty against the layout, 10 ps a port | pass at every corner, within 0.5 ps at both levels | `make check-views-fir`, `make check-views-top` |
+| timing views | Liberty against the layout, 10 ps a port, at the ideal edge and at both ends of each pin's `max_transition` | pass for the func/bist and the shift views at every corner: within 0.5 ps at the table points and 2 ps at the ideal edge at both levels; at half range (not judged) the partition within 4 ps, the top up to 18 ps optimistic in input setup | `make check-views-fir`, `make check-views-top`, `runs/turmerica_bf_views.rst` |
 | TopMetal2 spacing | TM2.bR | pass in the top's GDS, partitions included | `scripts/tm2_spacing.py` |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_repair.rst` |
 
@@ -85,10 +85,15 @@ The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/cle
 - Ten mutants that survive the bench (3 of 30 and 2 of 20 at the top, 3 of 30 and 2 of 20 in the
   partition) change nothing that the specification defines at the ports (`runs/mutants.rst`,
   read from the RTL, not proved); both levels pass the specification's thresholds.
-- The hand-off Liberty views of both levels cover the func and bist modes at three corners, not
-  the shift mode with `test_mode` at 1, and their check values are found with ideal input edges
-  (up to 39 ps optimistic with 0.15 ns edges, `doc/integration.rst`). The top's layout was built on
-  the partition's flow views, whose checks lack the partition's own 5% variation.
+- The hand-off Liberty views of both levels now have shift views beside the func/bist ones, a
+  `max_transition` on every input and clock pin, check tables over the input's and the clock
+  pin's transition and output and insertion tables over the clock pin's transition
+  (`doc/integration.rst`, Timing views). The top's tables have only the ends of each range, and
+  halfway along them its views are up to 18 ps optimistic in input setup. The sign-off
+  configuration takes one partition view per corner, so the top's sign-off times its shift mode
+  through the partition's func/bist views; the flat timing check times shift with the partitions'
+  netlists. The top's layout was built on the partition's flow views, whose checks lack the
+  partition's own 5% variation.
 - The merged-grid check gives all four partition copies the power of `u_fir0`, the one that the
   partition's power check simulates, and solves the typical corner's static drop only.
 - CI's early run of the top has no partition views, because CI does not route the partition, so
