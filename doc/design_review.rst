@@ -190,3 +190,32 @@ architecture is reviewed the same way and added here.
      - ``mode_fir`` has a registered ``flt_ovf`` output aligned with ``flt_valid``, and the four
        are ORed into ``FLAGS.OVF_FIR``.
      - ``test=saturation``
+   * - 20
+     - The releases and the RTL freeze were named by tags, and the repository that a chip team
+       receives holds the branch ``main`` only. A team that wants release 1.0 finds no ``v1.0``
+       to check out, and every statement that rests on a tag points at nothing.
+     - moderate
+     - The README names each release and the RTL freeze by its full commit hash, with what it
+       holds, its sign-off record and its clean-build record.
+     - every hash of the README's release table resolves to a commit in a fresh clone, which
+       holds no tags
+   * - 21
+     - The views' check arcs were single values found with ideal edges, and no pin had a
+       ``max_transition``. A chip that drives a partition input with 0.15 ns reads the removal of
+       ``rst_core_n`` 39 ps too short at slow, and with the 2.17 ns that the top's own drivers give
+       the error is several hundred picoseconds. A slow clock edge delays the whole clock tree and
+       every output with it.
+     - serious
+     - Every input and clock pin states a ``max_transition``. Each check is a table over the
+       input's and the clock pin's transition, each point from a timing run of its own, and the
+       output and insertion arcs are tables over the clock pin's transition.
+     - ``make check-views-fir``, ``make check-views-top`` at the ideal edge and at both ends of
+       each range; ``tests/views/ideal_edge.sh``: the check fails on a view with ideal edges
+   * - 22
+     - The views covered ``func`` and ``bist`` only. A chip that times scan shift with the block as
+       a cell, ``test_mode`` and ``scan_en`` at 1 and 20 MHz, finds ``scan_en`` timed in one core
+       cycle and no arcs of the reset bypass.
+     - moderate
+     - Shift views at the three corners for both levels are in the hand-off set, written from the
+       ``shift`` constraints, and the integration notes say which view serves which mode.
+     - ``make check-views-fir``, ``make check-views-top``, shift runs
