@@ -352,5 +352,9 @@ figures are from the sign-off runs and own checks of the layouts in ``runs/signo
 - The clock skew over the top's registers is 0.773 ns at slow against the design plan's 0.5 ns
   (0.394 ns at fast). It is a figure of the plan, not of sign-off, which passes its own clock
   checks, and the block's timing is signed off with it.
-- The IR and EM figures are static, at the typical corner, with every partition copy drawing the
-  power of the one that the partition's power check simulates.
+- The IR and EM figures are static, at the typical corner. During the shot every partition copy
+  draws 44.1 to 44.2 mW at the typical corner, while the partition's own sign-off figures rest on
+  33.2 mW, which is ``u_fir0`` averaged over the whole workload test. The merged grid passes with
+  each copy's own power over a window that holds 91% of the shot (41.3 to 41.4 mW), at worst 0.297
+  of the current limit (a partition's Metal1 rail) and 0.79% drop at 1.25 times peak. At the
+  shot's power it passes at 0.298 and 0.83%.

@@ -418,3 +418,276 @@ is shown but not judged, as in the single-level check (up to 0.263 of the limit 
 and 0.446 in the top). Where a top via's metal lies on a partition strap, a segment there is counted to the wider
 shape. The taps are ideal sources, so the chip's ring and its TopMetal2 up to the taps are left
 out. Only the supply nets are copied into the merged database, which serves this check alone.
+
+Each partition copy's own power
+-------------------------------
+
+The runs above give all four copies one table of per-instance power, that of the partition's own
+sign-off run, and that table describes ``u_fir0`` alone. The partition's design file names
+``dut.u_fir0`` as its instance in the top's testbench. Sign-off's activity run builds the workload
+test (``test=workload,seed=1``) with every copy as the partition's final netlist, but it counts
+transitions in that one instance (its ``flat.sv`` keeps the counters where ``%m`` is
+``turmerica_bf_tb.dut.u_fir0``). Its window also differs from the top's. The partition's sign-off
+configuration has no power window, so the counts run over the whole test, 0 to 2,769,049 ns,
+including the coefficient load before the shot and the idle time after it. The top's configuration
+takes the shot, from ``shot_start_ns`` to ``shot_end_ns`` (656,310 to 1,682,134 ns). The Method
+section above says that both runs cover the shot, which holds for the top only.
+
+``make copy-power`` (``scripts/copy_power.py``) now gives each copy its own table over the shot.
+It builds the top's testbench in Verilator with the top's RTL and the partition's final netlist
+(``build/mode_fir/6_final.v``) in all four copies, on the kit's cell models. The workload test
+runs once to find the shot's ``FIGURE`` lines and once more with the four copies' cells and macros
+written as SAIF over that window. Both runs must end in ``BENCH PASS`` and print the same figures.
+OpenROAD then reads the partition's final database, its typical SPEF and the ``func`` SDC, sets the
+activity of every pin from that copy's SAIF (clock pins included, so that gated clocks count) and
+writes each copy's ``instances.tsv`` in the layout of sign-off's. A pin without activity fails the
+run.
+
+Four things had to be fixed before the numbers meant anything:
+
+- The kit's flops, latches and clock gates take their inputs through the delayed nets of their
+  timing checks, and only a simulator that reads specify blocks drives those. In Verilator every
+  register stood still, and the first run read 15.2 mW per copy, nearly all of it clock. The
+  script now writes a copy of the models with each delayed net tied to its pin.
+- Verilator leaves signals and instances whose names start with an underscore out of a trace. That
+  dropped 3,974 of the partition's cells (``_4074_`` and the like), and the power step stopped with
+  ``u_fir0: 13698 of 72347 pins have no activity``. The build now uses ``--trace-underscore``.
+- A SAIF file counts a net that is high when the file opens as one transition, so the values at
+  the window's start go into a file of their own and are taken off.
+- The shot does not sit at the same time in every build. Our build's run prints ``FIGURE
+  shot_start_ns 563929`` and ``shot_end_ns 1589775``, 92,381 ns earlier than sign-off's runs, with
+  the same length to 22 ns. The first full run had taken sign-off's window and failed on it (``this
+  run prints FIGURE shot_start_ns 563929, the window was taken at 656310``), which is why
+  the script now finds the window in a run of its own first.
+
+The power step was checked against sign-off's own table by giving it sign-off's activity of
+``u_fir0`` (its ``activity.tcl``, with the names mapped to the database's) in place of the SAIF.
+It gives 32.79 mW against sign-off's 33.18 mW. The SRAMs read 10.98 against 11.09 mW and the flops
+9.30 against 9.52 mW, which we put down to sign-off's own copy of the SRAM Liberty and to the case
+analysis of the ``func`` SDC. That comparison was a one-off run and is not part of the project. A
+run of the SAIF path over the whole test, which would have compared the activity itself, was
+stopped unfinished.
+
+Power of each copy
+------------------
+
+The fixed script was not run from start to end. Its build and two runs take more than an hour on
+the shared machine, and there was no time left. The figures below come from the build and the traced run of
+``scripts/copy_power.py --out /var/cache/turmerica/h_copy_power/build3``, which used sign-off's
+window. That window covers 656,310 to 1,682,134 ns of our run, which is the last 91% of the shot
+and then 92,359 ns of idle time after it. The activity and power steps were repeated on that run's
+SAIF files:
+
+::
+
+  u_fir0: 130962 nets and pins over 1.02582e+06 ns
+  u_fir0: 41.36 mW, 72347 pins annotated (24 s)
+  u_fir1: 41.36 mW, 72347 pins annotated (31 s)
+  u_fir2: 41.34 mW, 72347 pins annotated (36 s)
+  u_fir3: 41.33 mW, 72347 pins annotated (36 s)
+  copy_power: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the typical corner
+     - Sign-off, ``u_fir0``, whole test
+     - ``u_fir0``
+     - ``u_fir1``
+     - ``u_fir2``
+     - ``u_fir3``
+   * - total, mW
+     - 33.18
+     - 41.36
+     - 41.36
+     - 41.34
+     - 41.33
+   * - SRAMs, mW
+     - 11.09
+     - 16.72
+     - 16.72
+     - 16.72
+     - 16.72
+   * - flops, mW
+     - 9.52
+     - 10.23
+     - 10.24
+     - 10.24
+     - 10.25
+
+The copies differ by 0.03 mW, because all four run the same schedule of SRAM reads and lane
+cycles and only their data differs. The window is what moves the power. Over this window each copy
+draws 41.4 mW, 24.7% more than the 33.2 mW of the whole test, and most of the rise is in the SRAMs,
+which are read on every tap only while the shot runs. Because 9% of the window is idle time, the
+shot itself must draw more than 41.4 mW per copy.
+
+The shot's own figures were then put together from the same build. Two more traced runs of its
+bench wrote the windows 563,929 to 656,310 ns and 1,589,775 to 1,682,134 ns, and the transitions
+and high times of the first run's window plus the first and minus the second give each pin's
+activity over the shot (1,025,839 ns of its 1,025,846). That sum was a one-off script, not part of
+the project, and the power step ran on its activity files
+(``scripts/copy_power.py --out /var/cache/turmerica/h_copy_power/shot --steps power``):
+
+::
+
+  u_fir0: 44.16 mW, 72347 pins annotated (30 s)
+  u_fir1: 44.17 mW, 72347 pins annotated (24 s)
+  u_fir2: 44.13 mW, 72347 pins annotated (33 s)
+  u_fir3: 44.13 mW, 72347 pins annotated (31 s)
+  copy_power: PASS
+
+During the shot a copy draws 44.1 to 44.2 mW, 33% more than sign-off's 33.2 mW. The SRAMs of
+``u_fir0`` read 19.10 mW (11.09 in sign-off's table) and the flops 10.42 mW (9.52).
+
+Merged grid with each copy's power
+----------------------------------
+
+``make check-grid-merged`` now takes one power file per copy (``--partition-power u_fir0=FILE
+...``, by default from ``make copy-power``). It was run with the four tables above and the top's
+own sign-off power, on the same layouts as the run on the layout of the repair per corner:
+
+::
+
+  make check-grid-merged COPY_POWER_OUT=/var/cache/turmerica/h_copy_power/result \
+    CHECK_GRID_OUT=/var/cache/turmerica/h_grid_out_offset \
+    CHECK_PYTHON="openroad -no_init -threads 3 -python -exit"
+
+  workload power: turmerica_bf 40.49 mW, u_fir0 41.36 mW, u_fir1 41.36 mW, u_fir2 41.34 mW, u_fir3 41.33 mW, total 205.87 mW
+  run time 1090 s
+  merged_grid: PASS
+
+The output folder was renamed from ``h_grid_out`` after the run. Worst element at 1.25 times the
+current, as a share of the LEF's limit, against the run on the layout of the repair per corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - One table, VDD / VSS
+     - Own tables, VDD / VSS
+   * - worst strap, partition Metal1 rail (VSS at (1139.96, 283.5) um)
+     - 0.204 / 0.293
+     - 0.211 / 0.297
+   * - worst via, partition TopVia1 (VDD at (2807.28, 2091.49) um)
+     - 0.070 / 0.067
+     - 0.089 / 0.086
+   * - partition Metal5 strap
+     - 0.050 / 0.051
+     - 0.063 / 0.066
+   * - partition TopMetal1 strap
+     - 0.021 / 0.017
+     - 0.026 / 0.021
+   * - top Metal1 rail
+     - 0.220 / 0.275
+     - 0.222 / 0.280
+   * - top TopMetal1 strap
+     - 0.087 / 0.084
+     - 0.104 / 0.100
+   * - top TopVia2
+     - 0.026 / 0.025
+     - 0.031 / 0.030
+
+Drop at 1.25 times peak, worst instance of each level and copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and copy
+     - One table, VDD / VSS
+     - Own tables, VDD / VSS
+   * - ``turmerica_bf``
+     - 0.59% / 0.64%
+     - 0.69% / 0.75%
+   * - ``u_fir0``
+     - 0.51% / 0.47%
+     - 0.57% / 0.55%
+   * - ``u_fir1``
+     - 0.53% / 0.49%
+     - 0.59% / 0.57%
+   * - ``u_fir2``
+     - 0.70% / 0.68%
+     - 0.79% / 0.79%
+   * - ``u_fir3``
+     - 0.67% / 0.67%
+     - 0.77% / 0.78%
+
+The worst strap and its place do not change. A Metal1 rail carries the current of the cells along it,
+and those change by a few percent. The elements that collect a whole
+partition's current grow with it, from 33.2 to 41.4 mW (24.7%): the partition's TopVia1 under the
+top's eastern taps rises from 0.070 to 0.089, and the top's TopMetal1 and TopVia2 at the taps by
+about 20%. The drop grows by 0.06 to 0.11 points and stays well under the specification's 2%.
+
+Tap currents from ``scripts/tap_currents.py --lef build/handoff/turmerica_bf.lef --grid
+/var/cache/turmerica/h_grid_out_offset``, at the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap (x um)
+     - VDD, one table, mA
+     - VDD, own tables, mA
+     - Tap (x um)
+     - VSS, one table, mA
+     - VSS, own tables, mA
+   * - 312.48
+     - 27.66
+     - 33.07
+     - 362.88
+     - 29.12
+     - 34.80
+   * - 917.28
+     - 28.80
+     - 34.27
+     - 967.68
+     - 28.00
+     - 33.29
+   * - 1622.88
+     - 26.29
+     - 31.05
+     - 1572.48
+     - 27.31
+     - 32.26
+   * - 2227.68
+     - 30.12
+     - 35.74
+     - 2278.08
+     - 30.34
+     - 35.99
+   * - 2832.48
+     - 31.46
+     - 37.44
+     - 2882.88
+     - 29.57
+     - 35.22
+   * - all taps
+     - 144.33
+     - 171.56
+     - all taps
+     - 144.33
+     - 171.56
+
+Bad inputs of the power files
+-----------------------------
+
+Each was run with ``make check-grid-merged`` and a ``CHECK_GRID_FIR_POWER`` of sign-off's
+partition table for the other copies. A missing file fails at once, before the layouts are read.
+A copy left out and an incomplete file fail after the merge (58 s and 73 s). The incomplete file
+was written by ``tests/grid/cut_copy_power.py``, which here left out every 1,000th row (138 rows):
+
+::
+
+  merged_grid: FAIL, /var/cache/turmerica/h_grid_bad/no_such.tsv not found
+  merged_grid: FAIL, --partition-power gives no power file for u_fir3
+  merged_grid: FAIL, 138 instances have no workload power, such as u_fir1/_5073_
+
+Not judged
+----------
+
+With the shot's own power (``make check-grid-merged
+COPY_POWER_OUT=/var/cache/turmerica/h_copy_power/shot CHECK_GRID_OUT=/var/cache/turmerica/h_grid_out``,
+217.07 mW in all) the check passes in 804 s. The worst strap is the same ``VSS`` Metal1 rail at
+0.298, the worst via the partition's ``VDD`` TopVia1 at (2807.28, 2091.49) um at 0.097 (0.070 with
+one table), and the drop at 1.25 times peak is 0.83% on both nets, in ``u_fir2``. The taps carry
+180.90 mA of ``VDD`` and 180.89 mA of ``VSS`` at the workload (144.33 mA with one table). The top's own cells keep the power of the
+top's sign-off run, whose shot in that build's run matches its window. The partition's own
+sign-off analysis still reads 33.2 mW.

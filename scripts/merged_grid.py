@@ -30,7 +30,9 @@ def parse_arguments():
     parser.add_argument("--top", required=True, help="the top's final .odb")
     parser.add_argument("--partition", required=True, help="the partition's final .odb")
     parser.add_argument("--top-power", required=True, help="the top's instances.tsv from sign-off's power check")
-    parser.add_argument("--partition-power", required=True, help="the partition's instances.tsv")
+    parser.add_argument("--partition-power", required=True, nargs="+", metavar="COPY=FILE",
+                        help="each partition instance's own instances.tsv (u_fir0=FILE ...), or one FILE for"
+                             " every instance")
     parser.add_argument("--out", required=True, help="folder for the merged database, the solver's files and the report")
     parser.add_argument("--lef", help="technology LEF (default: the ihp-sg13g2 platform's)")
     parser.add_argument("--volts", type=float, default=1.20, help="supply of the power files' corner")
@@ -81,6 +83,35 @@ def read_power(path):
     if not power:
         raise CheckError(f"{path} holds no instance")
     return power
+
+
+def read_copy_power(entries):
+    """Power tables by partition instance from COPY=FILE entries; one FILE alone is keyed None, for every copy."""
+    if len(entries) == 1 and "=" not in entries[0]:
+        return {None: (entries[0], read_power(entries[0]))}
+    paths = {}
+    for entry in entries:
+        copy, equals, path = entry.partition("=")
+        if not equals or not copy or not path:
+            raise CheckError(f"--partition-power {entry}: give COPY=FILE for every copy, or one FILE")
+        if copy in paths:
+            raise CheckError(f"--partition-power names {copy} twice")
+        paths[copy] = path
+    tables = {path: read_power(path) for path in set(paths.values())}
+    return {copy: (path, tables[path]) for copy, path in paths.items()}
+
+
+def assign_copy_power(power, copies):
+    """Each copy's power table, with every copy of the top named once."""
+    if None in power:
+        return {copy: power[None] for copy in copies}
+    unknown = sorted(set(power) - set(copies))
+    if unknown:
+        raise CheckError(f"--partition-power names {', '.join(unknown)}, which the top does not hold")
+    missing = sorted(set(copies) - set(power))
+    if missing:
+        raise CheckError(f"--partition-power gives no power file for {', '.join(missing)}")
+    return {copy: power[copy] for copy in copies}
 
 
 def read_resistances(path):
@@ -273,24 +304,24 @@ def copy_of(name, copies):
 
 
 def set_loads(design, block, copies, top_power, partition_power, out):
-    """Give every instance its own workload power, the partitions' copies their partition's."""
+    """Give every instance its own workload power, each partition copy that of its own table."""
     loads = {"turmerica_bf": 0.0, **{copy: 0.0 for copy in copies}}
     missing = []
     used = set()
-    used_by_copies = set()
+    used_by_copies = {copy: set() for copy in copies}
     lines = ["set scene [sta::cmd_scene]", "set block [ord::get_db_block]"]
     for inst in block.getInsts():
         name = inst.getName()
         copy = copy_of(name, copies)
         key = (name.split("/", 1)[1] if copy else name).replace("\\", "")
-        table = partition_power if copy else top_power
+        table = partition_power[copy] if copy else top_power
         if key not in table:
             missing.append(name)
             continue
         cell, watts = table[key]
         if cell != inst.getMaster().getName():
             raise CheckError(f"{name} is a {inst.getMaster().getName()}, the power file says {cell}")
-        (used_by_copies if copy else used).add(key)
+        (used_by_copies[copy] if copy else used).add(key)
         if "{" in name or "}" in name or name.endswith("\\"):
             raise CheckError(f"{name}: the name cannot be quoted for Tcl")
         lines.append(f"psm::set_inst_power [$block findInst {{{name}}}] $scene {watts!r}")
@@ -301,9 +332,10 @@ def set_loads(design, block, copies, top_power, partition_power, out):
     for key, (cell, watts) in top_power.items():
         if key not in used and not (key in copies and watts == 0.0):
             raise CheckError(f"the top's power file lists {key} ({cell}, {watts:g} W), which the merged layout lacks")
-    unused = sorted(set(partition_power) - used_by_copies)
-    if unused:
-        raise CheckError(f"the partition's power file lists {len(unused)} instances that it lacks, such as {unused[0]}")
+    for copy in copies:
+        unused = sorted(set(partition_power[copy]) - used_by_copies[copy])
+        if unused:
+            raise CheckError(f"the power file of {copy} lists {len(unused)} instances that it lacks, such as {unused[0]}")
     path = os.path.join(out, "loads.tcl")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -456,7 +488,7 @@ def run(arguments, Design, Tech):
         if not os.path.isfile(path):
             raise CheckError(f"{path} not found")
     top_power = read_power(arguments.top_power)
-    partition_power = read_power(arguments.partition_power)
+    power = read_copy_power(arguments.partition_power)
 
     tech = Tech()
     design = Design(tech)
@@ -494,6 +526,10 @@ def run(arguments, Design, Tech):
                 raise CheckError(f"{net}: the top's TopVia2 arrays over {copy} do not all land on TopMetal1")
 
         # Loads, resistances and taps
+        assigned = assign_copy_power(power, copies)
+        for copy in copies:
+            print(f"  {copy} power: {assigned[copy][0]}")
+        partition_power = {copy: table for copy, (_, table) in assigned.items()}
         loads = set_loads(design, block, copies, top_power, partition_power, arguments.out)
         print("workload power: " + ", ".join(f"{group} {watts * 1e3:.2f} mW" for group, watts in loads.items())
               + f", total {sum(loads.values()) * 1e3:.2f} mW")
