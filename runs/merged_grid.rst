@@ -410,8 +410,8 @@ on sign-off's currents of both levels (``--by-size``).
 Not judged
 ----------
 
-All four copies carry the power of ``u_fir0``, since the partition's power check simulates that
-instance alone. The power is at the typical corner and 1.2 V, and the drop is static. The
+In the runs above all four copies carry the power of ``u_fir0``, since the partition's power check
+simulates that instance alone (the next section gives each copy its own). The power is at the typical corner and 1.2 V, and the drop is static. The
 solver's loads are constant currents at each cell's supply terminals, and a via array's current is
 taken as shared evenly over its cuts. A Metal1 segment that lies only in a standard cell's own pin
 is shown but not judged, as in the single-level check (up to 0.263 of the limit in ``mode_fir``
