@@ -2,16 +2,22 @@
 
 # Routing guards over the partitions
 set tech [ord::get_db_tech]
+# The guards reach the die's edge on a partition's outer sides, which have no pins. Left open,
+# the gap between guard and die edge carried nets 2 to 4 mm round a partition when the strips
+# beside the keep-out were full.
 set inset [expr {round($partition_guard_inset * $dbu)}]
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} {
     continue
   }
   set box [$inst getBBox]
+  set x1 [expr {[$box xMin] == [$die xMin] ? [$box xMin] : [$box xMin] + $inset}]
+  set y1 [expr {[$box yMin] == [$die yMin] ? [$box yMin] : [$box yMin] + $inset}]
+  set x2 [expr {[$box xMax] == [$die xMax] ? [$box xMax] : [$box xMax] - $inset}]
+  set y2 [expr {[$box yMax] == [$die yMax] ? [$box yMax] : [$box yMax] - $inset}]
   foreach layer $partition_guard_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
   }
 }
 

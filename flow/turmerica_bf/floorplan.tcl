@@ -71,11 +71,15 @@ set width [expr {round($die_width * $dbu / $grid_x) * $grid_x}]
 set shift [expr {($width - 2 * $gap_centre) % $strap_step}]
 set candidates [list [expr {$width - $shift}] [expr {$width + $strap_step - $shift}]]
 
-# An outline can also be given by its die width, which must keep the pattern.
+# The outline is given by its die width, in settings or for a trial in TOP_DIE_WIDTH, and that
+# width must keep the pattern.
 if {[info exists ::env(TOP_DIE_WIDTH)] && $::env(TOP_DIE_WIDTH) ne ""} {
-  set width [expr {round($::env(TOP_DIE_WIDTH) * $dbu)}]
+  set die_width_given $::env(TOP_DIE_WIDTH)
+}
+if {[info exists die_width_given]} {
+  set width [expr {round($die_width_given * $dbu)}]
   if {($width - 2 * $gap_centre) % $strap_step != 0} {
-    error "die width $::env(TOP_DIE_WIDTH) um is off the partitions' TopMetal1 pattern"
+    error "die width $die_width_given um is off the partitions' TopMetal1 pattern"
   }
   set candidates [list $width]
 }

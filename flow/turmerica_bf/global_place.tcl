@@ -29,7 +29,34 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 set keepout [[lindex [[ord::get_db_block] getObstructions] 0] getBBox]
 odb::dbBlockage_create [ord::get_db_block] [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]
+
+# Strips beside the keep-out
+# Left open, the free pass filled the strips with logic of the crossbar and the gain stage, whose
+# local nets took the tracks that the wires past the keep-out and the western partitions' pin
+# escapes need. The strips are blocked for the free pass only, so that repair can still put its
+# buffers there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set band_low [$die yMin]
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set strips [list \
+  [odb::dbBlockage_create $block [$keepout xMin] $band_low [$keepout xMax] [$keepout yMin]] \
+  [odb::dbBlockage_create $block [$keepout xMin] [$keepout yMax] [$keepout xMax] $band_high]]
 global_placement -skip_initial_place -density $place_density {*}$free_place_options
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -37,14 +37,13 @@ set mode_sdc_files [dict create \
   shift constraints/turmerica_bf/shift.sdc]
 
 # Floorplan
-# Repair, the tree and hold buffers took the cross from 52% at the floorplan to 58% placed, and
-# global routing overflowed beside the keep-out and in the southern spine, so the cross was sized
-# for 42%. At 42% the placed cross still stood at 50 to 64% by region, and global routing left
-# 2,136 overflowing cells where the partitions' pin corners meet the spine beside the keep-out,
-# so the cross is sized for 34%: the spine widens by about a third and the band by a seventh.
-# The die width moves in steps of the partition's TopMetal1 pattern (50.4 um), about 3.4 points
-# of the cross's utilization a step, so the target is the step nearest 34%.
-set utilization 0.35
+# The die is given by its width, in steps of the partition's TopMetal1 pattern (50.4 um). At
+# 3,144.96 um the cross holds the top's cells at 39.6% at the floorplan, and the strips beside the
+# keep-out carry 72% of their tracks at the western pin corners once they hold no logic. One step
+# smaller they would carry 82%, and that outline overflowed. The floorplan must come within a
+# point of the utilization below.
+set die_width_given 3144.96
+set utilization 0.40
 set aspect_ratio 1.5
 set spine_min_width 200.0
 set core_margin_x 4.8
