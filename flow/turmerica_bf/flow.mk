@@ -220,8 +220,10 @@ TOP_VIEW_DIR ?= $(TOP_BUILD)/views
 TOP_VIEW_LIBS ?= $(TOP_BUILD)
 TOP_VIEW_SDC = $(addprefix $(TOP_VIEW_DIR)/,$(notdir $(TOP_SDC)))
 # The chip's drivers are taken to give at most 0.4 ns at the data inputs and 0.2 ns at the
-# clock pins. Each point is a timing run of its own, 1 to 1.5 minutes at this level.
-TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
+# clock pins. Each point is a timing run of its own, 1 to 1.5 minutes at this level. With only
+# the two ends of the input range, the views read up to 18 ps optimistic in input setup halfway
+# along it, so the input axis has a point between them.
+TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.15 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
 	VIEW_INPUT_MAX_TRANSITION=0.4 VIEW_CLOCK_MAX_TRANSITION=0.2
 TOP_VIEW_THREADS ?= 3
 HANDOFF := build/handoff
