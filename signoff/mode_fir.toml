@@ -64,3 +64,9 @@ input_ns = [0.0, 30.0]
 output_ns = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Power over the shot of the workload run, as at the top
+[power]
+workload = "test=workload,seed=1"
+from_ns = "shot_start_ns"
+to_ns = "shot_end_ns"
