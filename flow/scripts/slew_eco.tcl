@@ -8,7 +8,8 @@
 # pin over its slew limit, and of every output over its capacitance limit, at any corner, within
 # the driver's own cell family, one size at a time, until the extracted slew and load pass. It
 # then legalizes the changed cells alone and routes their nets again, as the ECO rounds do, and
-# writes ECO_TO. A violation that no size of its family mends stops it.
+# writes ECO_TO. A violation that no size of its family mends stops it, unless it lies within the
+# Liberty limit itself and only the margin is missed.
 source flow/scripts/common.tcl
 # Repair constraints: the level's own where its flow constraints time a corner with another's latency
 set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
@@ -57,6 +58,7 @@ proc slew_violators {} {
 # doubles the limit of the families that the repairs use, far more than a route of the same net
 # changes its load.
 slew_violators
+set liberty_limit $smallest_limit
 if {$smallest_limit ne ""} {
   set margin_limit [expr {$smallest_limit * (1.0 - $eco_slew_margin / 100.0)}]
   set_max_transition $margin_limit [current_design]
@@ -79,6 +81,7 @@ proc driver_of_pin {name} {
 }
 
 set changed {}
+set kept_pins {}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -93,6 +96,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set loads [limit_violators -max_capacitance]
   puts "$to pass $pass: [llength $pins] pins over their slew limit, [llength $loads] outputs over their capacitance limit"
   set pins [lsort -unique [concat $pins $loads]]
+  set pins [lmap pin $pins {expr {$pin in $kept_pins ? [continue] : $pin}}]
   if {![llength $pins]} {
     break
   }
@@ -118,16 +122,34 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set next $family$candidate
       }
     }
+    # At the largest size of its family, a driver whose net passes the Liberty limit without the
+    # margin keeps its size.
     if {$next eq ""} {
-      puts "FAIL: $driver ($master) is over its slew or capacitance limit at the largest size of its family"
-      exit 1
+      set over [limit_violators -max_capacitance]
+      if {$liberty_limit ne ""} {
+        set_max_transition $liberty_limit [current_design]
+        lappend over {*}[slew_violators]
+        set_max_transition $margin_limit [current_design]
+      }
+      set output [lindex [get_pins -of_objects [get_cells $driver] -filter "direction == output"] 0]
+      set net_pins [lmap pin [get_pins -of_objects [get_nets -of_objects $output]] {get_full_name $pin}]
+      foreach pin $net_pins {
+        if {$pin in $over} {
+          puts "FAIL: $driver ($master) is over its slew or capacitance limit at the largest size of its family"
+          exit 1
+        }
+      }
+      lappend kept_pins {*}$net_pins
+      puts "$to: $driver $master keeps its size, within the Liberty limit but not the margin"
+      continue
     }
     puts "$to: $driver $master -> $next"
     replace_cell $driver $next
   }
 }
-if {[llength [slew_violators]] || [llength [limit_violators -max_capacitance]]} {
-  puts "FAIL: pins over their slew or capacitance limit after the upsizing"
+set left [lmap pin [concat [slew_violators] [limit_violators -max_capacitance]] {expr {$pin in $kept_pins ? [continue] : $pin}}]
+if {[llength $left]} {
+  puts "FAIL: pins over their slew or capacitance limit after the upsizing: [lrange $left 0 4]"
   exit 1
 }
 report_corners "$to repaired"
