@@ -143,14 +143,17 @@ top-eco4: top-eco3
 
 # Last hold round: the shift constraints' hold margin of 0.05 ns came out of routing as 0.046 to
 # 0.047 ns at fast, the scan inputs inside the weight tables, so the routed layout is repaired
-# once more against the slew ECO's extraction with 0.065 ns and the changed nets are routed.
+# once more against the slew ECO's extraction with 0.065 ns and the changed nets are routed. No
+# setup round follows, so this one repairs against the repair constraints, which time the
+# functional paths that a hold buffer can slow: against the shift constraints it put a 1.1 ns
+# delay cell on a table write bus and left -0.213 ns of setup at slow.
 top-eco5: top-eco4
 	@$(TOP_STAGE) $(TOP_BUILD)/5_6_slew.spef $(TOP_BUILD)/logs/5_6_extract.log \
 	  $(TOP_BUILD)/5_6_slew.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_6_slew $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/logs/5_7_hold.log \
 	  $(TOP_BUILD)/5_6_slew.odb $(TOP_BUILD)/5_6_slew.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
-	  env ECO_FROM=5_6_slew ECO_TO=5_7_hold ECO_SPEF=5_6_slew ECO_SDC=constraints/turmerica_bf/shift.sdc ECO_REPAIR=hold \
+	  env ECO_FROM=5_6_slew ECO_TO=5_7_hold ECO_SPEF=5_6_slew ECO_REPAIR=hold \
 	  ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
 top-final: top-eco5
