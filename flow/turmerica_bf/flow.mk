@@ -241,6 +241,8 @@ TOP_VIEW_SDC = $(addprefix $(TOP_VIEW_DIR)/,$(notdir $(TOP_SDC)))
 TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.15 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
 	VIEW_INPUT_MAX_TRANSITION=0.4 VIEW_CLOCK_MAX_TRANSITION=0.2
 TOP_VIEW_THREADS ?= 3
+# The corners can be written by separate runs side by side (TOP_VIEW_CORNERS=slow:slow_1p08V_125C).
+TOP_VIEW_CORNERS ?= slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF := build/handoff
 
 .PHONY: top-abstract top-timing-views handoff
@@ -258,7 +260,7 @@ top-timing-views: top-final fir-handoff-views
 	    $$sdc > $(TOP_VIEW_DIR)/$$(basename $$sdc).new || exit 1; \
 	  $(call replace_changed,$(TOP_VIEW_DIR)/$$(basename $$sdc)); \
 	done
-	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	for pair in $(TOP_VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
 	  for mode in func_bist shift; do \
 	    if [ $$mode = shift ]; then dir=$(TOP_VIEW_LIBS)/shift; fir=$(FIR_HANDOFF)/shift; sdc=shift.sdc; \
