@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	LOG_DIR=$(TOP_BUILD)/synth/logs REPORTS_DIR=$(TOP_BUILD)/synth/reports OBJECTS_DIR=$(TOP_BUILD)/synth/objects
 
 .PHONY: top-synth top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
-	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-gds top-report top-final-report top-clock-report top-image \
+	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-report top-final-report top-clock-report top-image \
 	top-clean
 
 # Synthesis
@@ -143,10 +143,7 @@ top-eco4: top-eco3
 
 # Last hold round: the shift constraints' hold margin of 0.05 ns came out of routing as 0.046 to
 # 0.047 ns at fast, the scan inputs inside the weight tables, so the routed layout is repaired
-# once more against the slew ECO's extraction with 0.065 ns and the changed nets are routed. No
-# setup round follows, so this one repairs against the repair constraints, which time the
-# functional paths that a hold buffer can slow: against the shift constraints it put a 1.1 ns
-# delay cell on a table write bus and left -0.213 ns of setup at slow.
+# once more against the slew ECO's extraction with 0.065 ns and the changed nets are routed.
 top-eco5: top-eco4
 	@$(TOP_STAGE) $(TOP_BUILD)/5_6_slew.spef $(TOP_BUILD)/logs/5_6_extract.log \
 	  $(TOP_BUILD)/5_6_slew.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
@@ -156,10 +153,21 @@ top-eco5: top-eco4
 	  env ECO_FROM=5_6_slew ECO_TO=5_7_hold ECO_SPEF=5_6_slew ECO_REPAIR=hold \
 	  ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
-top-final: top-eco5
+# Setup round after the last hold round: one of its delay cells, on a table write bus, came out
+# of routing 0.3 ns slower than its estimate and left -0.213 ns at slow.
+top-eco6: top-eco5
+	@$(TOP_STAGE) $(TOP_BUILD)/5_7_hold.spef $(TOP_BUILD)/logs/5_7_extract.log \
+	  $(TOP_BUILD)/5_7_hold.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_7_hold $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/logs/5_8_eco.log \
+	  $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/5_7_hold.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  env ECO_FROM=5_7_hold ECO_TO=5_8_eco ECO_SPEF=5_7_hold ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
+	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
+
+top-final: top-eco6
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_7_hold.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
-	  env FINAL_FROM=5_7_hold $(TOP_OPENROAD) flow/scripts/final.tcl
+	  $(TOP_BUILD)/5_8_eco.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
+	  env FINAL_FROM=5_8_eco $(TOP_OPENROAD) flow/scripts/final.tcl
 
 # Layout
 # The partition enters as its own GDS. KLayout finds the LEFs of a DEF relative to the DEF's
