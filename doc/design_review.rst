@@ -219,3 +219,55 @@ architecture is reviewed the same way and added here.
      - Shift views at the three corners for both levels are in the hand-off set, written from the
        ``shift`` constraints, and the integration notes say which view serves which mode.
      - ``make check-views-fir``, ``make check-views-top``, shift runs
+   * - 23
+     - The merged grid gave all four partition copies the power that the partition's sign-off
+       measured for ``u_fir0``, and that figure was averaged over the whole workload test, 33.2 mW.
+       During the shot each copy draws 44.1 to 44.2 mW at the typical corner, so the worst
+       partition via reads 0.070 of the limit instead of 0.097 and the drop 0.70% instead of
+       0.83%.
+     - moderate
+     - ``make copy-power`` gives each copy its own per-instance power over the shot of the top's
+       workload test, and the merged grid loads each copy with its own table. The partition's
+       sign-off measures its power over the same shot.
+     - ``make check-grid-merged``, which fails on a missing copy, file or row
+       (``tests/grid/cut_copy_power.py``)
+   * - 24
+     - On a 3,144.96 um outline the free placement pass filled the strips past the keep-out with
+       the crossbar's and the gain stage's logic (48% and 42%), and with the strips full the
+       global router sent 102 nets along the die's edge round the partitions, the core reset
+       4.3 mm round ``u_fir2``. Setup read -5.155 ns before repair, and repair's wire buffers
+       could not be legalized.
+     - serious
+     - The partitions' routing guards reach the die's edge on their outer sides, and the strips
+       are blocked for the free placement pass, so that they carry only the wires past the
+       keep-out, the western partitions' pin escapes and repair buffers.
+     - ``scripts/strip_demand.py`` and the outline trials in the area recovery record
+   * - 25
+     - The outline followed from a utilization target, so a given outline could not be asked
+       for, and a change of cell area moved the die silently.
+     - minor
+     - The die width is given in the settings (or for a trial in ``TOP_DIE_WIDTH``) and must lie
+       on the partitions' TopMetal1 pattern; the floorplan must come within a point of the
+       stated utilization.
+     - the floorplan stage stops on a width off the pattern (3,150.00 um); ``make
+       check-layout-top``
+   * - 26
+     - The top's sign-off timed the partitions by views whose checks held for ideal edges, while
+       the top's own drivers bring up to 2.17 ns to the partitions' data pins at slow. An outline
+       judged on those views could pass with margin that the real edges take away, and the top's
+       own views, with only the ends of each range, read 18 ps optimistic in input setup halfway
+       along it.
+     - moderate
+     - The top's sign-off reads the partition's views with check tables over transition, and the
+       top's views have a third point on the input axis, which brings the half-range error to
+       under 9 ps.
+     - the top's sign-off on the partition's tables (setup into the partitions 214 ps less at
+       release 1.1, hold unchanged); ``make check-views-top``, half-range condition
+   * - 27
+     - A smaller outline can be had for margin: one that signs off with less slack than the
+       release it replaces trades the block's timing margin for area.
+     - moderate
+     - An outline is accepted only with setup at slow of at least +0.064 ns and hold at fast of at
+       least +0.047 ns in every mode, release 1.1's figures; otherwise the next larger outline is
+       taken. The 3,144.96 um outline signs off at +0.112 ns and +0.055 ns.
+     - the top's sign-off record of the outline, every mode and corner

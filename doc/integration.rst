@@ -2,7 +2,7 @@ Turmerica-BF integration notes
 ==============================
 
 Turmerica-BF is delivered as one hardened block, ``turmerica_bf``, that holds its four filter
-partitions and all 18 SRAMs. The chip sees a rectangle of 3,195.36 x 2,131.92 um with signal pins
+partitions and all 18 SRAMs. The chip sees a rectangle of 3,144.96 x 2,097.90 um with signal pins
 on the west and south edges and supply taps on the north edge. This page says what the chip must
 provide around it. The ports and registers are specified in the Turmerica-BF interface
 specification, and the floorplan and its derivation in the Turmerica-BF design plan.
@@ -134,7 +134,7 @@ each input and clock pin, and the chip must keep its edges within it:
    * - ``turmerica_bf``
      - every data input
      - 0.4 ns
-     - 0.01, 0.4
+     - 0.01, 0.15, 0.4
    * - ``turmerica_bf``
      - ``clk_core``, ``clk_acq``
      - 0.2 ns
@@ -197,9 +197,9 @@ and then with the clock pins and the data inputs each at 0.01 ns or at their
 ``max_transition``, in all four combinations. The limit is 10 ps a figure. On the views of the
 current layouts every figure at these points lies within 2 ps of the layout's, at both levels, in
 both modes and at every corner. Between the points the views interpolate. With both transitions
-at half their limit the partition's views lie within 4 ps of the layout, and the block's within
-18 ps, optimistic in the setup of its inputs, because its tables have only the two ends of each
-range. The check reports that condition without judging it.
+at half their limit the partition's views lie within 4 ps of the layout and the block's within
+8.6 ps, since the block's input axis has a point at 0.15 ns between its ends. The check reports
+that condition without judging it.
 
 Clocks
 ------
@@ -265,17 +265,19 @@ Floorplan constraints
 ---------------------
 
 The keep-out for the temperature sensor and the process monitor lies in the horizontal band of
-the top, with its centre a third of the way in from the west edge. It holds no cells and no
-wiring below TopMetal2, and the chip may route over it only on TopMetal2. The supply enters
-through five VDD and five VSS taps on TopMetal2 on the north edge, which must face the chip's core
-ring. The acquisition pins are on the west edge, and AXI, shot control, clock, reset and test pins
-on the south edge, with the clock and reset pins at the vertical spine.
+the top, with its centre a third of the way in from the west edge: (690.48, 876.96) to
+(1,446.48, 1,224.72) um from the block's lower-left corner. It holds no cells and no wiring below
+TopMetal2, and the chip may route over it only on TopMetal2. The supply enters through five VDD
+and five VSS taps on TopMetal2 on the north edge, which must face the chip's core ring. The 197
+acquisition pins are on the west edge, at y = 884.52 to 1,213.80 um, and the 148 AXI, shot
+control, clock, reset and test pins on the south edge, at x = 1,513.44 to 1,654.56 um, under the
+vertical spine.
 
 Supply
 ------
 
 The block takes ``VDD`` (1.2 V) and ``VSS`` only through its ten TopMetal2 taps on the north edge,
-each 40 um wide and 20 um deep at the die edge (y 2,111.92 to 2,131.92 um). Each tap's current at 1.25 times peak power (173.2 mW at the workload, typical corner), from the
+each 40 um wide and 20 um deep at the die edge (y 2,077.90 to 2,097.90 um). Each tap's current at 1.25 times peak power (222.3 mW at the workload's shot, typical corner), from the
 merged grid's solve of both levels (``scripts/tap_currents.py``, ``reports/tap_currents.rpt`` of
 the hand-off set):
 
@@ -287,39 +289,39 @@ the hand-off set):
      - Current at 1.25 times peak (mA)
    * - ``VDD``
      - 312.48
-     - 34.6
+     - 43.1
    * - ``VDD``
      - 917.28
-     - 36.0
+     - 44.5
    * - ``VDD``
      - 1,622.88
-     - 32.9
+     - 52.0
    * - ``VDD``
      - 2,227.68
-     - 37.7
+     - 45.2
    * - ``VDD``
      - 2,832.48
-     - 39.3
+     - 46.8
    * - ``VSS``
      - 362.88
-     - 36.4
+     - 46.7
    * - ``VSS``
      - 967.68
-     - 35.0
+     - 45.4
    * - ``VSS``
      - 1,572.48
-     - 34.1
+     - 41.1
    * - ``VSS``
-     - 2,278.08
-     - 37.9
+     - 2,177.28
+     - 48.2
    * - ``VSS``
-     - 2,882.88
-     - 37.0
+     - 2,782.08
+     - 50.2
 
-The block draws 180.4 mA on each net at that power, 32.9 to 39.3 mA a tap. From the taps the static
-drop through both levels is 0.70% on ``VDD`` and 0.68% on ``VSS`` at that power, worst in
-``u_fir2``, so of the specification's 2% the block uses 0.70% and leaves 1.30% to the chip's grid
-up to the taps. Every strap and via of both levels stays within 0.293 of 60% of the technology
+The block draws 231.5 mA on each net at that power, 41.1 to 52.0 mA a tap. From the taps the static
+drop through both levels is 0.91% on ``VDD`` and 0.80% on ``VSS`` at that power, worst in
+``u_fir2``, so of the specification's 2% the block uses 0.91% and leaves 1.09% to the chip's grid
+up to the taps. Every strap and via of both levels stays within 0.468 of 60% of the technology
 LEF's DC limit at that current (``make check-grid-merged``, ``runs/merged_grid.rst``).
 
 Test
@@ -335,26 +337,22 @@ Caveats
 -------
 
 What the chip should know that the views and reports above do not show by themselves (the
-figures are from the sign-off runs and own checks of the layouts in ``runs/signoff_repair.rst``):
+figures are from the sign-off runs and own checks of the layouts in ``runs/signoff_area.rst``):
 
 - The Liberty views of ``func`` and ``bist`` are not those of ``shift``. A chip that times scan
   shift with the block as a cell must read the ``shift`` views (Timing views above).
 - The views hold for edges up to each pin's ``max_transition``, 0.4 ns at the block's data
   inputs and 0.2 ns at its clock pins. A clock edge of 0.2 ns makes every output about 0.1 ns
-  later at slow than an ideal one. Halfway along both ranges the block's views are up to 18 ps
-  optimistic in the setup of its inputs, so the chip should keep that much setup margin at the
-  block's pins (Timing views above).
+  later at slow than an ideal one. Halfway along both ranges the block's views lie within 8.6 ps
+  of its layout (Timing views above).
 - Timed flat, with every partition from its own netlist and SPEF, each endpoint group reads at
-  least what its level alone reads: setup +0.064 ns at slow at the top's endpoints, as in the
-  top's sign-off with the partition's views, and +0.623 ns on paths across the partitions'
-  boundary; hold +0.047 ns at fast. The top's setup margin at slow is 64 ps, on the table read
-  multiplexer inside the top.
-- The clock skew over the top's registers is 0.773 ns at slow against the design plan's 0.5 ns
-  (0.394 ns at fast). It is a figure of the plan, not of sign-off, which passes its own clock
-  checks, and the block's timing is signed off with it.
-- The IR and EM figures are static, at the typical corner. During the shot every partition copy
-  draws 44.1 to 44.2 mW at the typical corner, while the partition's own sign-off figures rest on
-  33.2 mW, which is ``u_fir0`` averaged over the whole workload test. The merged grid passes with
-  each copy's own power over a window that holds 91% of the shot (41.3 to 41.4 mW), at worst 0.297
-  of the current limit (a partition's Metal1 rail) and 0.79% drop at 1.25 times peak. At the
-  shot's power it passes at 0.298 and 0.83%.
+  least what its level alone reads: setup +0.112 ns at slow at the top's endpoints, as in the
+  top's sign-off with the partition's views, and +0.817 ns on paths across the partitions'
+  boundary; hold +0.055 ns at fast (+0.086 ns across the boundary).
+- The clock skew over the top's registers is 0.727 ns at slow against the design plan's 0.5 ns
+  (0.331 ns at fast), and the insertion reaches 4.322 ns at slow against the plan's 4.0 ns. Both
+  are figures of the plan, not of sign-off, which passes its own clock checks, and the block's
+  timing is signed off with them.
+- The IR and EM figures are static, at the typical corner, over the workload's shot, with each
+  partition copy at its own power (44.1 to 44.2 mW) in the merged grid and 44.79 mW in each level's
+  sign-off.

@@ -429,21 +429,25 @@ Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
 Top
 ~~~
 
-The top is 3,195.36 x 2,131.92 um (3:2), sized from the measured area of its cells as the
-derivation below explains. The four partitions sit flush in the corners and the top logic fills
-the cross between them: a horizontal band 559 um high between the two rows and a vertical spine
-360 um wide between the columns, from the north edge to the south edge. No plain channel is left
-anywhere (the widest gap is the 9.6 um between each map macro and its partition row).
+The top is 3,144.96 x 2,097.90 um (3:2). The four partitions sit flush in the corners and the
+top logic fills the cross between them: a horizontal band 525 um high between the two rows and a
+vertical spine 310 um wide between the columns, from the north edge to the south edge. No plain
+channel is left anywhere (the widest gap is the 9.6 um between each map macro and its partition
+row).
 
-The cross was first sized for 50% utilization (3,044.16 x 2,029.86 um). Repair, the clock tree
-and hold buffers took it to 58%, and global routing overflowed in the strips beside the
-keep-out and in the southern spine. Sized for 42% (3,144.96 x 2,097.90 um), the placed cross
-still stood at 50 to 64% by region and global routing overflowed where the western partitions'
-pin corners meet the spine, so it was sized for 34% of the cells' area after scan
-replacement (663,849 um2). The die width can only move in steps of the partition's TopMetal1
-pattern (50.4 um), which is about 3.4 points of the cross's utilization, and the step nearest
-34% gives 35.3%. The floorplan's target is therefore 35%, which gives the same
-3,195.36 x 2,131.92 um, and the placed design fills the cross to about 52%.
+The outline is given by its die width, which can only move in steps of the partition's TopMetal1
+pattern (50.4 um). The cross was first sized for 50% of the top's cells after scan replacement
+(663,849 um2) at 3,044.16 x 2,029.86 um, then for 42% at 3,144.96 um and for 34% at
+3,195.36 um, each time because global routing overflowed beside the keep-out and at the western
+partitions' pin corners. The fixes that made the top route (narrow via stacks on the spine's
+straps, guards inside the partitions' edges, a narrower keep-out, the weight tables held beside
+their readers, more overflow iterations) were all found at 3,195.36 um, and the smaller outlines
+were then tried again with them. What limits the outline is the pair of strips beside the
+keep-out. At the western pin corners they carry the partitions' pin escapes on top of the traffic
+past the keep-out, 479 nets at 3,144.96 um once the strips hold no logic, which is 72% of their
+667 horizontal tracks. One step smaller the strips would be 79 and 76 um high and the same
+demand would take 82% of them, so the die is 3,144.96 um wide, and the cross holds the top's
+cells at 39.6% at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -452,19 +456,19 @@ pattern (50.4 um), which is about 3.4 points of the cross's utilization, and the
      - Lower-left corner (um)
      - Orientation
    * - ``u_fir0``
-     - (0, 1,345.68), north-west
+     - (0, 1,311.66), north-west
      - R0
    * - ``u_fir1``
-     - (1,777.92, 1,345.68), north-east
+     - (1,727.52, 1,311.66), north-east
      - MY
    * - ``u_fir2``
      - (0, 0), south-west
      - MX
    * - ``u_fir3``
-     - (1,777.92, 0), south-east
+     - (1,727.52, 0), south-east
      - R180
    * - keep-out
-     - (690.48, 888.30) to (1,446.48, 1,247.40)
+     - (690.48, 876.96) to (1,446.48, 1,224.72)
      -
    * - ``u_map0``
      - east end of the band, against ``u_fir1``
@@ -477,13 +481,14 @@ The orientations put the signal pins of all four partitions at their inner corne
 face the band within about 200 um of the spine. ``u_fir0`` and ``u_fir2`` have theirs above and
 below the east end of the keep-out, and ``u_fir1`` and ``u_fir3`` just east of the spine.
 
-The keep-out for the temperature sensor and process monitor is 756 x 359 um (4% of the outline),
-centred a third of the way in from the west edge and in the middle of the band. It holds no cells
-and no wiring below TopMetal2. The 100 um strips of band above and below it carry the signals that
-pass it, with their repeaters and pipeline registers. Its east edge reaches 29 um into the spine
-column. At 907 um wide it reached 79 um into it, and global routing overflowed over the western
-partitions' pin corners, which lie under its east end; the narrower box gives back 50 um of the
-spine's column.
+The keep-out for the temperature sensor and process monitor is 756 x 348 um (4% of the outline),
+centred a third of the way in from the west edge (34.0%) and in the middle of the band. It holds
+no cells and no wiring below TopMetal2. The strips of band above and below it, 87 and 91 um high,
+carry the signals that pass it and their repeaters and nothing else: they are blocked for the free
+placement pass, because the crossbar's and the gain stage's logic there took the tracks that the
+wires past the keep-out need. Its east edge reaches 29 um into the spine column. At 907 um wide it
+reached 79 um into it, and global routing overflowed over the western partitions' pin corners,
+which lie under its east end.
 
 .. list-table:: Regions of top logic
    :header-rows: 1
@@ -493,7 +498,8 @@ spine's column.
    * - band, west of the keep-out
      - acquisition FIFO, beat pairing, gain stage and gains table, behind the west-edge pins
    * - strips past the keep-out
-     - repeaters and pipeline registers of the gained samples and of ``u_fir0`` and ``u_fir2``
+     - the wires past the keep-out and the pin escapes of ``u_fir0`` and ``u_fir2``, with repair
+       buffers only
    * - band, east of the keep-out
      - crossbar, tables ``T`` and ``R``, mode definitions, sequencer, gather and recombination at
        the die centre
@@ -523,8 +529,8 @@ spine's column.
      - north
      - spread along the edge
 
-Because the partitions are flush in the corners, the west pins can only use the 559 um of the band
-and the south pins only the 360 um of the spine. The south edge is the dense one (148 pins on
+Because the partitions are flush in the corners, the west pins can only use the 525 um of the band
+and the south pins only the 310 um of the spine. The south edge is the dense one (148 pins on
 Metal2 and Metal4, about 4 um of edge a pin on each layer).
 
 Signals use Metal1 to Metal5, and power uses Metal5, TopMetal1 and TopMetal2.
@@ -776,20 +782,22 @@ the runs recorded in ``runs/``.
      - 663,849 um²
    * - top outline
      - 2,900 x 1,930 um
-     - 3,044.16 x 2,029.86 um at first (band 457 um, spine 209 um); 3,195.36 x 2,131.92 um as
-       routed (band 559 um, spine 360 um)
+     - 3,044.16 x 2,029.86 um at first (band 457 um, spine 209 um); 3,195.36 x 2,131.92 um at
+       release 1.1 (band 559 um, spine 360 um); 3,144.96 x 2,097.90 um as routed now (band
+       525 um, spine 310 um)
    * - keep-out
      - 4% of the die, a third of the way in
      - 907.2 x 272.16 um (4.0%), centre at 32.6% of the width at first; 756.0 x 359.1 um
-       (3.99%), centre at 33.4%, as routed
+       (3.99%), centre at 33.4%, at release 1.1; 756.0 x 347.76 um (3.98%), centre at 34.0%, as
+       routed now
    * - read of the last taps to ``flt_data``
      - 8 cycles
      - 8 cycles (``D`` = 75 cycles from ``smp_valid`` to mode 0)
 
 The top is larger than planned because its engine holds 5,300 flops and seven multipliers built
 as explicit pipelined trees. The die was first sized at 50% utilization of the cross, and at 34%
-once routing had shown where it overflowed; its width is rounded so that the mirrored partitions'
-straps fall on one TopMetal1 grid.
+once routing had shown where it overflowed. With the strips past the keep-out kept free of logic
+it came down one step of the partitions' TopMetal1 grid, to 39.6% at the floorplan.
 
 Measured on the routed layouts
 ------------------------------

@@ -299,6 +299,60 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0 at both levels
      - 331,217 / 833,040 um2 of cells; 110 / 999 hold buffers
      - signoff_repair
+   * - ``turmerica_bf`` at 3,144.96 um, plain (trial, 4 threads)
+     - global route, stage failed (DPL-0036 on repair's wire buffers)
+     - -5.155 (routed, before repair)
+     - -1,218.9
+     - 
+     - 0 after 26 iterations
+     - not run
+     - 39.6% at the floorplan, 771 hold buffers at the tree
+     - area_recovery
+   * - ``turmerica_bf`` at 3,094.56 um, plain (trial)
+     - global route, stage failed (DPL-0036)
+     - -7.190 (routed, before repair)
+     - 
+     - 
+     - 347 after 40 iterations
+     - not run
+     - 45.0% at the floorplan
+     - area_recovery
+   * - ``turmerica_bf`` at 3,044.16 um, plain (trial)
+     - global route, stopped with overflow left after 40 iterations
+     - 
+     - 
+     - 
+     - not cleared
+     - not run
+     - 52.1% at the floorplan
+     - area_recovery
+   * - ``turmerica_bf`` at 3,144.96 um, guards to the die edge (trial)
+     - global route
+     - -2.730 before repair; -0.041 after
+     - -130.8
+     - -0.171 (fast, flow)
+     - 0 after 34 iterations; congestion in the incremental route
+     - not run
+     - 
+     - area_recovery
+   * - ``turmerica_bf`` at 3,144.96 um, guards to the die edge, strips empty (trial)
+     - global route
+     - -0.777 before repair; +0.040 after
+     - -17.3
+     - +0.009 (fast, flow)
+     - 0 after 17 iterations
+     - not run
+     - 892 hold buffers at the tree
+     - area_recovery
+   * - both levels, the top at 3,144.96 um (flow of ``06bd73a``)
+     - sign-off (PASS at both levels)
+     - +0.487 / +0.112
+     - 0
+     - +0.055 / +0.055
+     - 0
+     - 0 at both levels
+     - 331,217 / 859,004 um2 of cells; 110 / 1,468 hold buffers
+     - signoff_area, area_recovery
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

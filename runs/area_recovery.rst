@@ -162,7 +162,7 @@ before repair was -0.777 ns (TNS -17.3 ns, against -2.394 and -27.6 at release 1
 after it, hold at fast +0.009 ns, and the incremental routes ended clean. Setup at placement
 (+0.162 ns) stays below release 1.1's +0.529 ns on the same path, the table read multiplexer from
 ``u_regs.coef_addr`` to ``u_engine.tbl_rdata``, and the clock tree stage inserted 892 hold buffers
-against 602. The 3,144.96 um outline with both fixes goes on to detailed routing.
+against 602. The 3,144.96 um outline with both fixes was taken to GDS (below).
 
 Global-route demand of release 1.1 and of the first and third attempts at 3,144.96 um
 (``scripts/route_map.py``, guides per 10 um bin against the bin's tracks, white to red at the
@@ -172,3 +172,107 @@ serves only to compare the trials):
 .. image:: area_recovery/release_1_1_grt.png
 .. image:: area_recovery/trial_3144_plain_grt.png
 .. image:: area_recovery/trial_3144_strips_grt.png
+
+The final outline against release 1.1
+-------------------------------------
+
+The 3,144.96 um outline was built to GDS by the committed flow, with a last hold round and a setup
+round after it, and signed off (``runs/signoff_area.rst``). Every mode meets release 1.1's margins,
+setup at slow at least +0.064 ns and hold at fast at least +0.047 ns, so the outline is accepted.
+The figures are from ``signoff run signoff/turmerica_bf.toml --record`` on both layouts and from
+the own checks named. Power counts each partition copy at the partition's own sign-off power, 33.18
+mW at release 1.1 and 44.79 mW now that the partition's power is taken over the shot; the top's
+own part is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 3,144.96 um
+   * - die
+     - 3,195.36 x 2,131.92 um, 6,812,252 um2
+     - 3,144.96 x 2,097.90 um, 6,597,812 um2 (3.1% less)
+   * - utilization of the cross at the floorplan, final (``make check-layout-top``)
+     - 35.5%, 44.3%
+     - 39.8%, 51.3%
+   * - cell area
+     - 833,040 um2
+     - 859,004 um2
+   * - hold buffers
+     - 999
+     - 1,468
+   * - wire length
+     - 3.26 m
+     - 3.62 m
+   * - workload power, both levels (the top's own part)
+     - 173.19 mW (40.47 mW)
+     - 224.82 mW (45.66 mW)
+   * - static drop (sign-off)
+     - 0.511%
+     - 0.654%
+   * - setup at slow, every mode
+     - +0.064 ns (func, bist), +4.341 ns (shift)
+     - +0.112 ns (func, bist), +4.936 ns (shift)
+   * - hold at fast, every mode
+     - +0.047 ns
+     - +0.055 ns
+   * - total negative slack
+     - 0 at every corner and mode
+     - 0 at every corner and mode
+   * - clock skew at slow, fast (``make check-clock-top``)
+     - 0.773 ns, 0.394 ns
+     - 0.727 ns, 0.331 ns
+   * - insertion at slow, fast
+     - 3.070 to 3.843 ns, within 4.0 and 2.0 ns
+     - 3.595 to 4.322 ns (over 4.0 ns), 1.613 to 1.943 ns
+
+Setup and hold by mode and corner, release 1.1 / 3,144.96 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, bist
+     - slow
+     - +0.064 / +0.112
+     - +0.165 / +0.134
+   * - func, bist
+     - typ
+     - +2.974 / +2.946
+     - +0.091 / +0.115
+   * - func, bist
+     - fast
+     - +3.410 / +3.421
+     - +0.047 / +0.055
+   * - shift
+     - slow
+     - +4.341 / +4.936
+     - +0.165 / +0.134
+   * - shift
+     - typ
+     - +5.693 / +6.000
+     - +0.091 / +0.115
+   * - shift
+     - fast
+     - +6.399 / +6.568
+     - +0.047 / +0.055
+
+The worst setup path at slow is now in the crossbar (``gen_mac[3].u_mac.weight_q[5]``), and the
+table read multiplexer that limited release 1.1 has +2.946 ns at typical and more than +0.112 ns
+at slow. The worst hold at fast is a scan input of the recombination (``ring0[178]`` ``SCD``).
+
+The smaller cross costs 469 more hold buffers, 25,964 um2 more cells and 0.36 m more wire, and the
+clock tree over it is about 0.4 ns later everywhere. Its insertion at slow now exceeds the design
+plan's 4.0 ns (core_clk to 4.322 ns, bus_clk to 4.044 ns), which stands listed in signoff/pending
+beside the skew.
+
+The merged grid with each partition copy's own power over the shot (222.25 mW in all) passes at
+worst 0.468 of the current limit, a VDD Metal1 strap of the top beside the tap at
+x = 1,622.88 um, where the northern spine now holds the envelope filters at 43% against 19%; the
+worst via is a partition's TopVia1 at 0.097, and the drop at 1.25 times peak is 0.91% (VDD) and
+0.80% (VSS), worst in ``u_fir2``. Release 1.1's layout with the same per-copy power read 0.298,
+0.097 and 0.83% (``runs/merged_grid.rst``). The taps carry 32.9 to 41.6 mA each at the workload.

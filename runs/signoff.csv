@@ -9,7 +9,7 @@ mode_fir,excepted_endpoints,0
 mode_fir,exceptions,5
 mode_fir,hold_slack_ns,0.054572
 mode_fir,period_ns,7.518
-mode_fir,power_mw,33.1773
+mode_fir,power_mw,44.79
 mode_fir,setup_slack_ns,0.48692
 mode_fir,synth_cells,19795
 mode_fir,timed_endpoints,17883
@@ -17,16 +17,16 @@ mode_fir,wire_length_um,1.12969e+06
 turmerica_bf,bench_instant_cycles,256
 turmerica_bf,bench_shot_end_ns,1.68213e+06
 turmerica_bf,bench_shot_start_ns,656310
-turmerica_bf,cell_area_um2,833040
-turmerica_bf,core_area_um2,6.67136e+06
-turmerica_bf,die_area_um2,6.81225e+06
+turmerica_bf,cell_area_um2,859004
+turmerica_bf,core_area_um2,6.45916e+06
+turmerica_bf,die_area_um2,6.59781e+06
 turmerica_bf,excepted_endpoints,2414
 turmerica_bf,exceptions,27
-turmerica_bf,hold_slack_ns,0.046981
+turmerica_bf,hold_slack_ns,0.054976
 turmerica_bf,max_delays_ns,7.5
 turmerica_bf,period_ns,7.518
-turmerica_bf,power_mw,173.195
-turmerica_bf,setup_slack_ns,0.063952
+turmerica_bf,power_mw,224.822
+turmerica_bf,setup_slack_ns,0.111985
 turmerica_bf,synth_cells,43636
 turmerica_bf,timed_endpoints,53843
-turmerica_bf,wire_length_um,3.26395e+06
+turmerica_bf,wire_length_um,3.62289e+06

@@ -7,7 +7,7 @@ into a 256-bin by 16-sector wall-loss map that a host reads over AXI4-Lite. The 
 `turmerica_bf` holds four copies of the hardened partition `mode_fir` (four modes each, six MAC
 lanes, four 256x48 SRAMs) and two 256x64 map SRAMs, 18 macros in all.
 
-![The routed top level (3,195.36 x 2,131.92 um), Metal2 to Metal5: the four partitions in the corners with their SRAMs along their outer edges, the top's logic in the cross between them, the keep-out in the band west of the centre and the map macros at the east end of the band](runs/turmerica_bf_final.png)
+![The routed top level (3,144.96 x 2,097.90 um), Metal2 to Metal5: the four partitions in the corners with their SRAMs along their outer edges, the top's logic in the cross between them, the keep-out in the band west of the centre and the map macros at the east end of the band](runs/turmerica_bf_final.png)
 
 The picture is drawn from the final GDS by `make top-picture` (`scripts/layout_picture.py`).
 The documents are in `doc/`: the interface specification (`doc/interface.rst`, ports, registers
@@ -19,18 +19,20 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 
 Both levels are built by the committed flow and signed off: the partition `mode_fir` is
 **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
-the partition's level check included), each by `signoff run --record` on the layouts that the
-flow of commit `cd18dac` builds (29 and 30 groups; `runs/signoff_repair.rst`). That flow repairs
-the top with each corner's own clock latency (`runs/repair_per_corner.rst`): against release 1.0
-the top has 999 hold buffers instead of 1,512 and 833,040 um2 of cells instead of 840,209, with
-setup +0.064 ns at slow (+0.182 before) and hold +0.047 ns at fast (+0.034 before). The
-partition's layout is that of release 1.0 byte for byte. Every own check passes on these layouts
-except the top's clock skew at slow (0.773 ns against the plan's 0.5), which stays listed in
-signoff/pending. `signoff run --release` was not run, since that item stays open (below).
-A build of this flow from a fresh clone with an empty build folder gave every layout file of both
-levels and every hand-off file that the build makes byte for byte (`runs/clean_build.rst`, last
-section); the sign-off runs and checks were not repeated on it. Release 1.0 was built by `make
-signoff` as one command from a fresh clone (`runs/clean_build.rst`).
+the partition's level check included), each by `signoff run --record` (29 and 30 groups;
+`runs/signoff_area.rst`). The top now stands on a 3,144.96 x 2,097.90 um outline, 3.1% less die
+area than release 1.1's 3,195.36 x 2,131.92 um (`runs/area_recovery.rst`): the strips beside the
+keep-out are kept free of logic and the partitions' routing guards reach the die's edge, and one
+step smaller the strips' demand would pass 75% of their tracks. It keeps more than release 1.1's
+margins in every mode: setup +0.112 ns at slow (+0.064 before) and hold +0.055 ns at fast (+0.047
+before), for 1,468 hold buffers instead of 999 and 859,004 um2 of cells instead of 833,040. The
+partition's layout is that of release 1.1 byte for byte; its sign-off power is now taken over the
+workload run's shot, 44.79 mW instead of the whole run's 33.18 mW. The hand-off views carry tables
+over input transition and a shift-mode set at both levels. Every own check passes on these
+layouts except the top's clock at slow, whose skew (0.727 ns against the plan's 0.5) and insertion
+(up to 4.322 ns against 4.0) stand listed in signoff/pending. `signoff run --release` was not
+run, since those items stay open, and the release build from a fresh clone has not been made for
+this layout (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,58 +46,54 @@ signoff` as one command from a fresh clone (`runs/clean_build.rst`).
 | partition setup, slow | slack >= 0 | +0.487 ns (recovery on `rst_core_n`; register to register +0.769 ns) | `runs/signoff_rebuild.rst` |
 | partition hold | slack >= 0 | +0.055 ns at fast, +0.135 ns at typical | `runs/signoff_rebuild.rst` |
 | partition DRC, LVS, antennas | no violation | 0, clean, 0 | `signoff` groups `drc`, `lvs`, `antenna` |
-| partition static IR drop | 0.5% | 0.133% at 33.2 mW (workload) | `signoff` group `ir`, `build/handoff/reports/mode_fir_ir.rpt` |
+| partition static IR drop | 0.5% | 0.153% at 44.8 mW (workload shot) | `signoff` group `ir`, `build/handoff/reports/mode_fir_ir.rpt` |
 | partition current density | 60% of the LEF's limit at 1.25 times the current | pass, worst 0.287 of the limit (a Metal1 strap of VSS); the report names the worst strap and via on every layer for each rail | `make current-fir` |
 | partition clock | trunk at 2x width and spacing, skew 0.3 ns, SRAMs 0.7 to 1.2 ns early | pass: skew 0.160 ns at slow, 0.084 ns at fast; SRAMs 1.13 ns ahead at slow, 0.49 ns at fast; trunk pass | `make check-clock-fir`, `make fir-trunk`, `runs/clock_tree_balance.rst` |
 | partition scan | every chain shifts | 2 of 2 chains on the final netlist | `make scan-fir` |
 | top routing | no overflow, no violation | 0 overflow, 0 violations, 0 antenna nets | `signoff` groups `routing`, `antenna` |
-| top setup, slow | slack >= 0 | +0.064 ns (func and bist), +4.341 ns (shift) | `runs/signoff_repair.rst` |
-| top hold | slack >= 0 | +0.047 ns at fast, +0.091 ns at typical | `runs/signoff_repair.rst` |
-| top electrical | Liberty limits | pass (28 of 28) after the slew and capacitance ECO | `signoff` group `electrical`, `runs/signoff_repair.rst` |
+| top setup, slow | slack >= 0 | +0.112 ns (func and bist), +4.936 ns (shift) | `runs/signoff_area.rst` |
+| top hold | slack >= 0 | +0.055 ns at fast, +0.115 ns at typical | `runs/signoff_area.rst` |
+| top electrical | Liberty limits | pass (28 of 28) | `signoff` group `electrical` |
 | top clocks | built tree, slew, port skew | pass (30 of 30) | `signoff` group `clocks` |
-| top LVS, DRC | clean | LVS clean; DRC clean (590 rules, 1,982 s) | `signoff` groups `lvs`, `drc` |
-| top static IR drop | 1.1% | 0.511% at 173.2 mW (workload) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
-| top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.272 of the limit (a Metal1 strap of VSS), worst via 0.026 (TopVia2); the report names the worst strap and via on every layer for each rail | `make current-top` |
-| current density and IR, merged grid | 60% of the LEF's limit at 1.25 times the current, 2% drop of both levels | pass: worst 0.293 of the limit (a Metal1 strap of a partition's VSS), the partitions' TopVia1 0.070 and TopMetal1 0.021; drop 0.70% (VDD) and 0.68% (VSS) at 1.25 times peak, worst in `u_fir2` | `make check-grid-merged`, `runs/signoff_repair.rst` |
-| top clock (own check) | skew 0.5 ns, insertion, SRAMs 0.70 (slow) and 0.35 ns (fast) early | insertion 3.070 to 3.843 ns at slow (pass); skew 0.773 ns at slow (**fail**), 0.394 ns at fast; map SRAMs 1.021 ns ahead at slow, 0.460 ns at fast (pass) | `make check-clock-top`, `runs/clock_tree_balance.rst` |
+| top LVS, DRC | clean | LVS clean; DRC clean (2,388 s) | `signoff` groups `lvs`, `drc` |
+| top static IR drop | 1.1% | 0.654% at 224.8 mW (workload shot, partitions at 44.8 mW each) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
+| top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.491 of the limit (a Metal1 strap of VDD beside a tap), worst via 0.044 (TopVia1) | `make current-top` |
+| current density and IR, merged grid | 60% of the LEF's limit at 1.25 times the current, 2% drop of both levels | pass with each partition copy's own power over the shot: worst 0.468 of the limit (a Metal1 strap of the top's VDD beside a tap), the partitions' TopVia1 0.097; drop 0.91% (VDD) and 0.80% (VSS) at 1.25 times peak, worst in `u_fir2` | `make check-grid-merged`, `runs/signoff_area.rst` |
+| top clock (own check) | skew 0.5 ns, insertion 4.0 ns (slow) and 2.0 ns (fast), SRAMs 0.70 (slow) and 0.35 ns (fast) early | skew 0.727 ns at slow (**fail**), 0.331 ns at fast; insertion 3.595 to 4.322 ns at slow (**fail**), 1.613 to 1.943 ns at fast; map SRAMs 1.118 ns ahead at slow, 0.539 ns at fast (pass) | `make check-clock-top`, signoff/pending |
 | top trunk | 2x width and spacing | pass | `make top-trunk` |
-| top floorplan | keep-out, utilization, pin sides, layers | pass, 35.5% against 35% (44.3% final) | `make check-layout-top` |
+| top floorplan | keep-out, utilization, pin sides, layers | pass, 39.8% against 40% (51.3% final); keep-out 756.0 x 347.8 um, 3.98% of the die, centre 34.0% in | `make check-layout-top` |
 | top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
-| flat timing | both levels together | pass: setup +0.064 ns at slow, hold +0.047 ns at fast, each the same as its level alone; across the partitions' boundary +0.623 ns setup, +0.135 ns hold | `make flat-timing` |
-| timing views | Liberty against the layout, 10 ps a port, at the ideal edge and at both ends of each pin's `max_transition` | pass for the func/bist and the shift views at every corner: within 0.5 ps at the table points and 2 ps at the ideal edge at both levels; at half range (not judged) the partition within 4 ps, the top up to 18 ps optimistic in input setup | `make check-views-fir`, `make check-views-top`, `runs/turmerica_bf_views.rst` |
+| flat timing | both levels together | pass: setup +0.112 ns at slow, hold +0.055 ns at fast, each the same as its level alone; across the partitions' boundary +0.817 ns setup at slow, +0.086 ns hold at fast | `make flat-timing` |
+| timing views | Liberty against the layout, 10 ps a port, at the ideal edge and at both ends of each pin's `max_transition` | pass for the func/bist and the shift views at every corner at both levels: within 0.5 ps at the ends of the ranges and 1.4 ps at the ideal edge (top); halfway along both ranges (not judged) the partition within 4 ps, the top within 8.6 ps | `make check-views-fir`, `make check-views-top` |
 | TopMetal2 spacing | TM2.bR | pass in the top's GDS, partitions included | `scripts/tm2_spacing.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_repair.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_area.rst` |
 
-Figures are from the sign-off runs and own checks on the layouts built by the flow of commit
-`cd18dac`, run from that commit's worktree (`runs/signoff_repair.rst`). The partition's sign-off
-run was made from the worktree of `0a332fb`, whose partition flow is the same, and gave the
-figures of its earlier runs unchanged (`runs/signoff_rebuild.rst`).
-The top's figures at release 1.0 are in `runs/signoff_rebuild.rst` and `runs/clean_build.rst`.
+Figures are from the sign-off runs and own checks on the layouts that the flow of commit
+`06bd73a` builds, run from its worktree (`runs/signoff_area.rst`). The figures of release 1.1
+are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebuild.rst`.
 
 ## What is open
 
-- The top's clock skew at slow: 0.773 ns over its registers against the plan's 0.5 (0.394 ns at
-  fast passes). The ends are whole leaves, the memory BIST's read registers beside the map macros
-  (earliest) and the register file's read registers (latest); signoff/pending and
-  `runs/clock_tree_balance.rst` give the figures and cause.
-- Setup at slow keeps +0.064 ns on the layout of the repair per corner, 118 ps less than at
-  release 1.0. The worst path is the table read multiplexer (`u_regs.coef_addr[1]` to
-  `u_engine.tbl_rdata[12]`), on which the ECO setup rounds stop on placement estimates
-  (`runs/signoff_repair.rst`).
+- The top's clock at slow: skew 0.727 ns over its registers against the plan's 0.5, and insertion
+  3.595 to 4.322 ns (bus_clk 3.935 to 4.044 ns) against 4.0 ns; both pass at fast. The smaller
+  cross put every branch about 0.4 ns later than release 1.1's; signoff/pending gives the
+  figures. The timing is signed off with these latencies.
+- The smaller outline costs 469 more hold buffers and 0.36 m more wire than release 1.1's, and the
+  top's own power rises from 40.47 to 45.66 mW at the same partition power
+  (`runs/area_recovery.rst`). The two smaller outlines overflowed in their trials, and with the
+  strips free of logic their demand would pass 75% of the strips' tracks, so they were not tried
+  again.
 - Ten mutants that survive the bench (3 of 30 and 2 of 20 at the top, 3 of 30 and 2 of 20 in the
   partition) change nothing that the specification defines at the ports (`runs/mutants.rst`,
   read from the RTL, not proved); both levels pass the specification's thresholds.
-- The hand-off Liberty views of both levels now have shift views beside the func/bist ones, a
-  `max_transition` on every input and clock pin, check tables over the input's and the clock
-  pin's transition and output and insertion tables over the clock pin's transition
-  (`doc/integration.rst`, Timing views). The top's tables have only the ends of each range, and
-  halfway along them its views are up to 18 ps optimistic in input setup. The sign-off
-  configuration takes one partition view per corner, so the top's sign-off times its shift mode
+- The sign-off configuration takes one partition view per corner, so the top's sign-off times its shift mode
   through the partition's func/bist views; the flat timing check times shift with the partitions'
   netlists. The top's layout was built on the partition's flow views, whose checks lack the
-  partition's own 5% variation.
-- The merged-grid check gives all four partition copies the power of `u_fir0`, the one that the
-  partition's power check simulates, and solves the typical corner's static drop only.
+  partition's own 5% variation. The top's views now have three points on the input axis; the
+  check on them reads within 8.6 ps halfway along both ranges (18 ps with two points).
+- The merged grid solves the typical corner's static drop only. Each partition copy's power comes
+  from `make copy-power`, the top's workload test on the partition's final netlist, which takes
+  over an hour and which `make check-grid-merged` runs first.
 - CI's early run of the top has no partition views, because CI does not route the partition, so
   the sign-off command times the top there without the partitions' paths and says so in a note.
   The full sign-off times them.
@@ -123,7 +121,7 @@ needs a reason from a report, a review or a failing test.
 | level | standard cells | macros | outline |
 |---|---|---|---|
 | `mode_fir` | 281,874 um2 at the floorplan (331,217 um2 of cells at sign-off) | 283,400 um2, four 256x48 SRAMs | core 1,397.28 x 763.56 um at 53%, die 1,417.44 x 786.24 um |
-| `turmerica_bf` | 663,849 um2 after scan replacement (833,040 um2 of cells at sign-off) | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,195.36 x 2,131.92 um (3:2), its cross sized for 35% |
+| `turmerica_bf` | 663,849 um2 after scan replacement (859,004 um2 of cells at sign-off) | 186,360 um2 of map SRAMs, four partitions of 1,114,448 um2 each | 3,144.96 x 2,097.90 um (3:2), its die width given, the cross at 39.6% at the floorplan |
 
 ## Tools
 
