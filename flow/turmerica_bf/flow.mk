@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	LOG_DIR=$(TOP_BUILD)/synth/logs REPORTS_DIR=$(TOP_BUILD)/synth/reports OBJECTS_DIR=$(TOP_BUILD)/synth/objects
 
 .PHONY: top-synth top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
-	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-report top-final-report top-clock-report top-image \
+	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-report top-final-report top-clock-report top-image \
 	top-clean
 
 # Synthesis
@@ -141,10 +141,33 @@ top-eco4: top-eco3
 	  $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/slew_eco.tcl -- \
 	  env ECO_FROM=5_5_eco ECO_TO=5_6_slew ECO_SPEF=5_5_eco ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/slew_eco.tcl
 
-top-final: top-eco4
+# Last hold round: the shift constraints' hold margin of 0.05 ns came out of routing as 0.046 to
+# 0.047 ns at fast, the scan inputs inside the weight tables, so the routed layout is repaired
+# once more against the slew ECO's extraction with 0.065 ns and the changed nets are routed.
+top-eco5: top-eco4
+	@$(TOP_STAGE) $(TOP_BUILD)/5_6_slew.spef $(TOP_BUILD)/logs/5_6_extract.log \
+	  $(TOP_BUILD)/5_6_slew.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_6_slew $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/logs/5_7_hold.log \
+	  $(TOP_BUILD)/5_6_slew.odb $(TOP_BUILD)/5_6_slew.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  env ECO_FROM=5_6_slew ECO_TO=5_7_hold ECO_SPEF=5_6_slew ECO_REPAIR=hold \
+	  ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
+
+# Setup round after the last hold round: one of its delay cells, on a table write bus, came out
+# of routing 0.3 ns slower than its estimate and left -0.213 ns at slow.
+top-eco6: top-eco5
+	@$(TOP_STAGE) $(TOP_BUILD)/5_7_hold.spef $(TOP_BUILD)/logs/5_7_extract.log \
+	  $(TOP_BUILD)/5_7_hold.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_7_hold $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/logs/5_8_eco.log \
+	  $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/5_7_hold.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  env ECO_FROM=5_7_hold ECO_TO=5_8_eco ECO_SPEF=5_7_hold ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
+	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
+
+top-final: top-eco6
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_6_slew.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
-	  env FINAL_FROM=5_6_slew $(TOP_OPENROAD) flow/scripts/final.tcl
+	  $(TOP_BUILD)/5_8_eco.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
+	  env FINAL_FROM=5_8_eco $(TOP_OPENROAD) flow/scripts/final.tcl
 
 # Layout
 # The partition enters as its own GDS. KLayout finds the LEFs of a DEF relative to the DEF's
@@ -220,10 +243,14 @@ TOP_VIEW_DIR ?= $(TOP_BUILD)/views
 TOP_VIEW_LIBS ?= $(TOP_BUILD)
 TOP_VIEW_SDC = $(addprefix $(TOP_VIEW_DIR)/,$(notdir $(TOP_SDC)))
 # The chip's drivers are taken to give at most 0.4 ns at the data inputs and 0.2 ns at the
-# clock pins. Each point is a timing run of its own, 1 to 1.5 minutes at this level.
-TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
+# clock pins. Each point is a timing run of its own, 1 to 1.5 minutes at this level. With only
+# the two ends of the input range, the views read up to 18 ps optimistic in input setup halfway
+# along it, so the input axis has a point between them.
+TOP_VIEW_TRANSITIONS = VIEW_INPUT_SLEWS='0.01 0.15 0.4' VIEW_CLOCK_SLEWS='0.01 0.2' \
 	VIEW_INPUT_MAX_TRANSITION=0.4 VIEW_CLOCK_MAX_TRANSITION=0.2
 TOP_VIEW_THREADS ?= 3
+# The corners can be written by separate runs side by side (TOP_VIEW_CORNERS=slow:slow_1p08V_125C).
+TOP_VIEW_CORNERS ?= slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF := build/handoff
 
 .PHONY: top-abstract top-timing-views handoff
@@ -241,7 +268,7 @@ top-timing-views: top-final fir-handoff-views
 	    $$sdc > $(TOP_VIEW_DIR)/$$(basename $$sdc).new || exit 1; \
 	  $(call replace_changed,$(TOP_VIEW_DIR)/$$(basename $$sdc)); \
 	done
-	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	for pair in $(TOP_VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; corner_name=$${pair#*:}; \
 	  for mode in func_bist shift; do \
 	    if [ $$mode = shift ]; then dir=$(TOP_VIEW_LIBS)/shift; fir=$(FIR_HANDOFF)/shift; sdc=shift.sdc; \
