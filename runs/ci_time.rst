@@ -181,3 +181,22 @@ slew ECO with the capacitance limit) with an empty ``HOME``, ``.ci/run`` passed 
   top_synth    pass     68 s      66 s CPU
   early_top    pass     95 s     179 s CPU
   ci: 10 passed, 0 failed, 891 s
+
+On a clean clone of commit ``5310b0c`` (the top on the 3,144.96 um outline, ``runs/signoff_area.rst``)
+with an empty ``HOME``, ``.ci/run`` passed all 10 steps in 771 s (13 minutes):
+
+::
+
+  signoff_fir  pass    771 s    3986 s CPU
+  signoff_top  pass    624 s    3249 s CPU
+  model        pass      4 s       4 s CPU
+  lock         pass      2 s       2 s CPU
+  four_state   pass     11 s      10 s CPU
+  compare_builds pass      7 s       4 s CPU
+  fir_flow     pass    189 s     337 s CPU
+  early_fir    pass     47 s      91 s CPU
+  top_synth    pass     59 s      61 s CPU
+  early_top    pass     74 s     138 s CPU
+  ci: 10 passed, 0 failed, 771 s
+
+The partition's sign-off step is again the whole critical path.
