@@ -353,6 +353,16 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0 at both levels
      - 331,217 / 859,004 um2 of cells; 110 / 1,468 hold buffers
      - signoff_area, area_recovery
+   * - both levels, ``make signoff`` from a clean clone of ``5310b0c`` (release 1.2)
+     - sign-off (SIGNOFF PASS at both levels, ``check-clock-top`` failing as listed)
+     - +0.112
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0, DRC clean
+     - the signed-off layouts byte for byte from the routed stage on (the clock tree stage's
+       database differs in one buffer's orientation)
+     - clean_build
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

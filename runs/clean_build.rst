@@ -150,3 +150,111 @@ signoff`` as one command: the signed-off build's sign-off runs and checks were r
 stopped with a Python traceback where the reference folder had no step logs; it now reports that
 as a failure. ``make signoff`` as one command from a clean checkout was run for release 1.0 only
 (above).
+
+Release 1.2: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+``make signoff`` was run on a fresh clone of commit ``5310b0c`` (the top on the 3,144.96 x
+2,097.90 um outline, ``runs/area_recovery.rst``) with an empty build folder and an empty ``HOME``,
+on the same 15-core machine, with the flow's default thread counts (partition 6, top 12). It ran
+from 09:45:42 to 15:30:22 (5 h 45 min, 20,680 s) and ended with ``ci: 11 passed, 1 failed`` in
+its second part: every step passed except ``clock_top``, which fails on the top's clock skew and
+insertion at slow that signoff/pending lists, so ``make`` returned 2. ``make copy-power`` (the
+partition copies' power that ``check-grid-merged`` reads) depends only on the partition's final
+netlist, database and parasitics; it was started by hand in the same clone once the partition was
+built (11:16:50 to 13:01:20, beside the top's build), and the ``grid_merged`` step of ``make
+signoff`` then found its files up to date. Beside it ran only two short reads of the clock tree
+stage's databases (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - partition, synthesis to GDS, timing views and hand-off views
+     - 09:45 to 10:33 (48 min)
+     - every file of the partition byte for byte that of the signed-off build (GDS without its
+       record dates)
+   * - ``signoff run signoff/mode_fir.toml -j 4`` and the partition's checks (``scan_fir``,
+       ``layout_fir``, ``clock_fir``, ``views_fir``, ``trunk_fir``, ``current_fir``), beside the
+       top's build
+     - 10:33 to 11:53 (sign-off 4,266 s, then the checks)
+     - **SIGNOFF PASS** ``mode_fir``: 30 groups passed (not applicable: frozen, rebuilt, levels,
+       faults), its ``record`` group finding the 17 figures of ``runs/signoff.csv`` unchanged;
+       every check passes
+   * - top, synthesis to GDS and the hand-off set (step ``top_build``)
+     - 10:33 to 14:36 (14,592 s)
+     - pass; layouts as in the table below
+   * - ``signoff run signoff/turmerica_bf.toml -j 8``
+     - 2,219 s
+     - **SIGNOFF PASS** ``turmerica_bf``: 31 groups passed (not applicable: frozen, rebuilt,
+       faults), the outline goals and the partition's level check included; its ``record`` group
+       found the 18 figures of ``runs/signoff.csv`` unchanged
+   * - the top's checks beside it (``flat_timing``, ``views_top``, ``clock_top``, ``layout_top``,
+       ``trunk_top``, ``tm2_top``, ``scan_top``, ``four_state``)
+     - 14:36 to 15:28
+     - all pass but ``clock_top``: core_clk skew 0.727 ns at slow against 0.5, core_clk insertion
+       3.595 to 4.322 ns and bus_clk 3.935 to 4.044 ns against 4.0 (both listed)
+   * - ``current_top``, ``grid_merged``, ``handoff_reports``
+     - 15:13 to 15:30 (merged grid 838 s)
+     - all pass
+
+Both sign-off reports give every figure of the signed-off runs (``runs/signoff_area.rst``)
+unchanged, 94 at the partition and 111 at the top, except the RTL simulation's run time.
+``signoff run --release`` was not run: the top's clock at slow stays listed in signoff/pending.
+
+``scripts/compare_builds.py`` against the build folder of the signed-off layouts and sign-off runs
+(``runs/signoff_area.rst``):
+
+::
+
+  same mode_fir/6_final.odb, 6_final.gds, 6_final.def, 6_final.v, mode_fir.lef and the three views
+  same turmerica_bf/synth/1_synth.v, 3_place.odb
+  FAIL differs turmerica_bf/4_cts.odb
+  differs turmerica_bf/5_1_grt.odb (intermediate, not failed)
+  same turmerica_bf/5_2_route.odb, 5_3_eco.odb, 5_4_hold.odb, 5_4_eco.odb, 5_5_eco.odb, 5_6_slew.odb
+  same turmerica_bf/6_final.odb, 6_final.gds, 6_final.def, 6_final.v, turmerica_bf.lef
+  53 of 53 hand-off files the same (logs and stamps left out)
+  same verdict in each of the 13 steps that both folders ran (clock_top FAIL in both)
+  FAIL handoff: no result in the new build
+  compare_builds: FAIL, 2 failures
+
+Both failures were read:
+
+* ``4_cts.odb`` differs from the signed-off one in one cell, with the same input stamp and the
+  same thread count: the clock delay buffer ``delaybuf_64_core_clk`` stands at the same place with
+  orientation R180 here and MX there (a dump of every cell's place and orientation and every net's
+  pins from both databases). The stage's log is the same up to its last mirroring pass, which
+  mirrored 18,850 cells here and 18,849 there. The global-route stage places the cells again, and
+  from ``5_2_route.odb`` on every database is byte for byte the signed-off one. The cause inside
+  the placer's mirroring is not found; the clock tree stage is therefore not bit for bit
+  repeatable, and ``compare_builds`` keeps failing on it rather than treating the stage as
+  intermediate.
+* ``handoff`` is a step of the signed-off build, where the hand-off set was made by a step of its
+  own; ``make signoff`` makes it inside ``top_build``. The 53 hand-off files are the same.
+
+Against the README
+------------------
+
+Every figure in the README's table comes from the sign-off reports, the own checks' logs and the
+hand-off reports, and each of those is the same in this run (the figures above; the checks' logs are
+the same but for make's directory lines, the sign-off logs but for run times and the report
+folder's path), so the table holds for the release build. Read line by
+line against the run, the README differed from it in these statements, which were corrected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - README, before
+     - This run
+     - Correction
+   * - both levels SIGNOFF PASS "each by ``signoff run --record`` (29 and 30 groups)"
+     - 30 and 31 groups, the ``record`` group included, in the plain run of ``make signoff``
+     - both counts given
+   * - "the release build from a fresh clone has not been made for this layout"
+     - made, this section
+     - release 1.2 named by commit
+   * - ``make signoff`` "took 4 h 55 min" (release 1.0's clone)
+     - 5 h 45 min, with the partition copies' power (105 min) run beside the top's build
+     - this run's times given

@@ -20,7 +20,8 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 Both levels are built by the committed flow and signed off: the partition `mode_fir` is
 **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
 the partition's level check included), each by `signoff run --record` (29 and 30 groups;
-`runs/signoff_area.rst`). The top now stands on a 3,144.96 x 2,097.90 um outline, 3.1% less die
+`runs/signoff_area.rst`), and again in release 1.2's build from a fresh clone (30 and 31 groups
+with the `record` group; `runs/clean_build.rst`). The top now stands on a 3,144.96 x 2,097.90 um outline, 3.1% less die
 area than release 1.1's 3,195.36 x 2,131.92 um (`runs/area_recovery.rst`): the strips beside the
 keep-out are kept free of logic and the partitions' routing guards reach the die's edge, and one
 step smaller the strips' demand would pass 75% of their tracks. It keeps more than release 1.1's
@@ -31,8 +32,10 @@ workload run's shot, 44.79 mW instead of the whole run's 33.18 mW. The hand-off 
 over input transition and a shift-mode set at both levels. Every own check passes on these
 layouts except the top's clock at slow, whose skew (0.727 ns against the plan's 0.5) and insertion
 (up to 4.322 ns against 4.0) stand listed in signoff/pending. `signoff run --release` was not
-run, since those items stay open, and the release build from a fresh clone has not been made for
-this layout (below).
+run, since those items stay open. Release 1.2 is commit `5310b0c`: its `make signoff` from a fresh
+clone with an empty build folder rebuilt both levels byte for byte from the routed stage on, gave
+SIGNOFF PASS at both levels with every figure of the sign-off reports unchanged, and failed only
+the listed `check-clock-top` (`runs/clean_build.rst`, last section).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,7 +72,8 @@ this layout (below).
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/signoff_area.rst` |
 
 Figures are from the sign-off runs and own checks on the layouts that the flow of commit
-`06bd73a` builds, run from its worktree (`runs/signoff_area.rst`). The figures of release 1.1
+`06bd73a` builds, run from its worktree (`runs/signoff_area.rst`); the `make signoff` of release
+1.2 (`5310b0c`, `runs/clean_build.rst`) gave each of them again. The figures of release 1.1
 are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebuild.rst`.
 
 ## What is open
@@ -97,6 +101,12 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
 - CI's early run of the top has no partition views, because CI does not route the partition, so
   the sign-off command times the top there without the partitions' paths and says so in a note.
   The full sign-off times them.
+- The top's clock tree stage is not bit for bit repeatable: in release 1.2's clean build one clock
+  delay buffer came out of its last mirroring pass in another orientation (R180 against MX), with
+  the same inputs and thread count. The global-route stage places it again, and every database
+  from the routed stage on, the GDS and the hand-off set were byte for byte the signed-off ones;
+  the cause in the placer is not found, and `scripts/compare_builds.py` reports the stage as
+  failed (`runs/clean_build.rst`).
 - `signoff run --release` has not been run at either level, since the items above stay open.
 
 ## Releases
@@ -109,6 +119,7 @@ holds. Check one out with `git checkout COMMIT`.
 | RTL freeze | `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5` | the last change under `rtl/`; every later commit has the same RTL | those of 1.0 and 1.1, which are built from this RTL | those of 1.0 and 1.1 |
 | 1.0 | `f890c3393582ab39d208a6afc8b4e1bc612356a9` | both levels signed off (SIGNOFF PASS), the hand-off set of `make handoff` with its IR and EM reports, the integration notes; the top's skew at slow (0.766 ns) listed | `runs/signoff_rebuild.rst` | `runs/clean_build.rst`, first section: `make signoff` of `cfd859ff3c288cd398de68c7ef939c6a84adec65`, which differs from 1.0 only in the README, `runs/`, the build comparison and the CI step list |
 | 1.1 | `7fbf57abf389ab8f1cea37bd1e353faf0093243a` | 1.0 with the repair per corner in the top's flow: the partition byte for byte that of 1.0; the top with 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, setup +0.064 ns (118 ps less) and hold +0.047 ns (13 ps more); the top's skew at slow (0.773 ns) listed | `runs/signoff_repair.rst` (flow of `cd18dac6ae618228ceb8d96fec365ae93b60d879`) | `runs/clean_build.rst`, last section: the build targets of `make signoff` on a clone of `0a332fbee7b4708dd2873df919fde3c21abf5dbd` fast-forwarded to `f4497e5`, layouts byte for byte those signed off; its sign-off steps were not run there |
+| 1.2 | `5310b0c317f53629ec124a093151d5d4a1995b3f` | 1.1's partition byte for byte; the top on the 3,144.96 x 2,097.90 um outline (3.1% less die area), setup +0.112 ns and hold +0.055 ns in every mode; hand-off views with tables over input and clock transition and a shift-mode set at both levels; each partition copy's own power in the merged grid; the top's clock skew (0.727 ns) and insertion (up to 4.322 ns) at slow listed | `runs/signoff_area.rst` (flow of `06bd73a3a202e3f47f8930d7bdd7f3b4da1892d7`) | `runs/clean_build.rst`, last section: `make signoff` of this commit from a fresh clone, SIGNOFF PASS at both levels, every layout from the routed stage on and the hand-off set byte for byte those signed off; only the listed `check-clock-top` failed |
 
 Earlier versions of this file named the releases by the tags `rtl-freeze`, `v1.0` and `v1.1`,
 which are not in the repository as it is handed over. The commits above replace them.
@@ -152,8 +163,9 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
 
-The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `c954fdc` with an empty `HOME` it passed all 10 steps in 15 minutes beside a build of the top at the lowest priority (20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
-`make signoff` on a fresh clone of commit `cfd859f` with an empty build folder took 4 h 55 min
-beside other runs: 43 minutes for the partition, 3 h 24 min for the top's build with the
-partition's sign-off (66 minutes) beside it, and 49 minutes for the top's sign-off (34 minutes) and
-the checks after it (`runs/clean_build.rst`).
+The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `5310b0c` with an empty `HOME` it passed all 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
+`make signoff` on a fresh clone of commit `5310b0c` (release 1.2) with an empty build folder
+took 5 h 45 min: 48 minutes for the partition, 4 h 03 min for the top's build with the
+partition's sign-off (71 minutes) and the copies' power (105 minutes, started by hand in the clone)
+beside it, and 54 minutes for the top's sign-off (37 minutes) and the checks after it
+(`runs/clean_build.rst`). It exits 2 on the listed `check-clock-top`.
