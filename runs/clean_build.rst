@@ -161,7 +161,7 @@ from 09:45:42 to 15:30:22 (5 h 45 min, 20,680 s) and ended with ``ci: 11 passed,
 its second part: every step passed except ``clock_top``, which fails on the top's clock skew and
 insertion at slow that signoff/pending lists, so ``make`` returned 2. ``make copy-power`` (the
 partition copies' power that ``check-grid-merged`` reads) depends only on the partition's final
-netlist, database and parasitics; it was started by hand in the same clone once the partition was
+netlist, database and parasitics; it was run as its own target (``make copy-power``) in the same clone once the partition was
 built (11:16:50 to 13:01:20, beside the top's build), and the ``grid_merged`` step of ``make
 signoff`` then found its files up to date. Beside it ran only two short reads of the clock tree
 stage's databases (below).

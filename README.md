@@ -166,6 +166,6 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clean clone of commit `5310b0c` with an empty `HOME` it passed all 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
 `make signoff` on a fresh clone of commit `5310b0c` (release 1.2) with an empty build folder
 took 5 h 45 min: 48 minutes for the partition, 4 h 03 min for the top's build with the
-partition's sign-off (71 minutes) and the copies' power (105 minutes, started by hand in the clone)
+partition's sign-off (71 minutes) and the copies' power (105 minutes, run as its own target in the clone)
 beside it, and 54 minutes for the top's sign-off (37 minutes) and the checks after it
 (`runs/clean_build.rst`). It exits 2 on the listed `check-clock-top`.
