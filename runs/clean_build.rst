@@ -226,8 +226,9 @@ Both failures were read:
   same thread count: the clock delay buffer ``delaybuf_64_core_clk`` stands at the same place with
   orientation R180 here and MX there (a dump of every cell's place and orientation and every net's
   pins from both databases). The stage's log is the same up to its last mirroring pass, which
-  mirrored 18,850 cells here and 18,849 there. The global-route stage places the cells again, and
-  from ``5_2_route.odb`` on every database is byte for byte the signed-off one. The cause inside
+  mirrored 18,850 cells here and 18,849 there. The global-route stage's database differs in both
+  clean builds so far; from ``5_2_route.odb`` on every database is byte for byte the signed-off
+  one. The cause inside
   the placer's mirroring is not found; the clock tree stage is therefore not bit for bit
   repeatable, and ``compare_builds`` keeps failing on it rather than treating the stage as
   intermediate.

@@ -33,7 +33,8 @@ over input transition and a shift-mode set at both levels. Every own check passe
 layouts except the top's clock at slow, whose skew (0.727 ns against the plan's 0.5) and insertion
 (up to 4.322 ns against 4.0) stand listed in signoff/pending. `signoff run --release` was not
 run, since those items stay open. Release 1.2 is commit `5310b0c`: its `make signoff` from a fresh
-clone with an empty build folder rebuilt both levels byte for byte from the routed stage on, gave
+clone with an empty build folder rebuilt the partition byte for byte and the top byte for byte
+from its routed stage on, gave
 SIGNOFF PASS at both levels with every figure of the sign-off reports unchanged, and failed only
 the listed `check-clock-top` (`runs/clean_build.rst`, last section).
 
@@ -103,8 +104,8 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
   The full sign-off times them.
 - The top's clock tree stage is not bit for bit repeatable: in release 1.2's clean build one clock
   delay buffer came out of its last mirroring pass in another orientation (R180 against MX), with
-  the same inputs and thread count. The global-route stage places it again, and every database
-  from the routed stage on, the GDS and the hand-off set were byte for byte the signed-off ones;
+  the same inputs and thread count. By the routed stage the difference is gone: every database
+  from there on, the GDS and the hand-off set were byte for byte the signed-off ones;
   the cause in the placer is not found, and `scripts/compare_builds.py` reports the stage as
   failed (`runs/clean_build.rst`).
 - `signoff run --release` has not been run at either level, since the items above stay open.
