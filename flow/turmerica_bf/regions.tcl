@@ -27,6 +27,40 @@ proc fence_members {block patterns} {
   return $members
 }
 
+# Read multiplexers of a table: the combinational cells that its registers reach within the given
+# number of levels. The table's whole contents leave it on one bus, and the multiplexers narrow it
+# to the entries read.
+proc read_cone {members levels} {
+  set seen [dict create]
+  foreach inst $members {
+    dict set seen [$inst getName] 1
+  }
+  set frontier $members
+  set cone {}
+  for {set level 1} {$level <= $levels} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set cell [$sink getInst]
+          set master [$cell getMaster]
+          if {![$sink isInputSignal] || [dict exists $seen [$cell getName]] || [$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          dict set seen [$cell getName] 1
+          lappend next $cell
+        }
+      }
+    }
+    set cone [concat $cone $next]
+    set frontier $next
+  }
+  return $cone
+}
+
 proc members_area {members} {
   set area 0.0
   foreach inst $members {
@@ -91,7 +125,8 @@ set members [fence_members $block $mode_weight_units]
 set width [expr {int(ceil([members_area $members] / $fence_density / $half_band / $site_x)) * $site_x}]
 dict set fences mode_weight [list [list $spine_x2 $band_y1 [expr {$spine_x2 + $width}] [expr {$band_y1 + $half_band}]] $members]
 set members [fence_members $block $sector_weight_units]
-set width [expr {int(ceil([members_area $members] / $fence_density / $half_band / $site_x)) * $site_x}]
+set members [concat $members [read_cone $members $sector_read_levels]]
+set width [expr {int(ceil([members_area $members] / $sector_fence_density / $half_band / $site_x)) * $site_x}]
 dict set fences sector_weight [list [list $spine_x2 [expr {$band_y2 - $half_band}] [expr {$spine_x2 + $width}] $band_y2] $members]
 
 # Fences

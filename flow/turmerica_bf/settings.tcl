@@ -77,6 +77,16 @@ set sector_weight_units {u_engine.u_sector_weight_table.*}
 # the partition's smaller clock tree in its views, the free pass took 22 of the engine's registers
 # to the ends of the spine, and repair chained 45 buffers behind them.
 set held_fences {mode_weight sector_weight map}
+# The sector weight table's read multiplexers join its fence: the first four levels of logic
+# behind its registers, 1,748 cells, where the fifth level already lies beyond them. Left free,
+# they went into the spine's column at the band (median x 1,646 to 1,666 um against the table's
+# 1,838), and the table's 512-bit bus then crossed the junction of spine and band, where global
+# routing detoured the nets through it by up to 4 mm.
+set sector_read_levels 4
+# The multiplexers carry four times the registers' pins for their area, and the free pass holds
+# them where the fenced pass put them: at the fence density of 0.6 their bins stayed over the
+# placement density and the free pass diverged (GPL-0305). Their fence is filled to 0.4.
+set sector_fence_density 0.4
 set west_pin_layer Metal3
 set south_pin_layer Metal2
 set pin_pitch 0.96
