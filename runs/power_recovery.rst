@@ -604,6 +604,22 @@ the cell area and wire length moved by more than 2% from release 1.2's record, a
 
 Both margins are kept. Four copies at 45.14 mW take 17.0 mW off the top's 243.16 mW.
 
+The partition's other own checks were then run on the same layout and its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on attempt 1's partition
+     - Result
+   * - ``make scan-fir``
+     - PASS, 2 of 2 chains of 947 flops
+   * - ``make check-views-fir``
+     - 0 failures; worst slack difference between view and layout 0.0020 ns (limit 0.010)
+   * - ``make fir-trunk``
+     - pass, trunk at twice the minimum width and spacing to its first branch
+   * - ``make current-fir``
+     - PASS, worst 0.209 of the limit at 1.25 times the current (release 1.2: 0.295)
+
 Attempt 1 at the top
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -655,6 +671,73 @@ builder's own delay buffers, not the leaves, carry 2.121 ns of the latest path. 
 without them (``-no_insertion_delay``, buf_8 leaves) left the flow's balance passes a spread of
 2.102 to 6.188 ns that they could not close (hold -3.469 ns before repair, setup -0.161 ns after),
 so they stay, and the insertion needs a branch-by-branch look at what the tree balances to.
+
+Attempt 1 at the top: global routing and the sector table's read logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held-fence run above came out of global routing far worse than release 1.2 (figures from each
+stage's log, ``5_1_grt.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing stage
+     - Release 1.2
+     - Held map fence
+     - Sector read logic fenced
+   * - setup at slow / hold at slow / hold at fast, routed before repair (ns)
+     - -0.777 / -0.255 / -0.239
+     - -1.755 / -0.411 / -0.575
+     - -0.640 / -0.197 / -0.161
+   * - the same after repair (ns)
+     - +0.040 / +0.113 / +0.009
+     - -0.962 / -0.721 / -0.696
+     - +0.151 / +0.033 / -0.024
+   * - congestion left after the incremental routes (GRT-0115)
+     - no
+     - yes
+     - no
+   * - nets routed over 2.5 times their half perimeter and over 500 um
+     - 84 signal, 10 clock
+     - 190 signal, 20 clock
+     - 47 signal, 6 clock
+   * - longest such route
+     - 3.0 mm
+     - 5.3 mm
+     - 1.7 mm
+   * - route guides in the spine-band junction (x 1,600 to 1,750 um, y 1,150 to 1,311 um)
+     - 177 mm
+     - 216 mm
+     - 134 mm
+
+The worst hold path after repair (``u_engine.u_crossbar.gen_mac[3].u_mac.index[1]``, -0.696 ns at
+fast) had its capture clock through ``clock_repeater_23``, whose single load, a leaf buffer 597 um
+away, was routed over 4.0 mm of guides: 0.519 pF of wire, 0.684 ns of wire delay and a 1.297 ns
+slew. The worst setup path (``u_engine.tbl_rdata[7]``, -0.962 ns) started on ``coef_addr[5]``,
+whose nine pins span 822 um and whose route took 0.571 pF. Both nets cross the junction of the
+spine and the band below the north-east partition, where the route guides had grown by a fifth.
+Listing the nets that cross it by their names put the sector weight table's 512-bit output bus
+first after the placement buffers: 45 mm of guides there against 32 mm in release 1.2. The
+table's registers sit in their held fence east of the spine (median x 1,838 um), but its first
+four levels of read logic, 1,745 cells of the synthesized netlist, are free, and the free pass
+had put them into the spine (median x 1,646 to 1,666 um; release 1.2: 1,685 to 1,723 um), so the
+whole bus crossed the junction before being narrowed. The detour counts come from
+``scripts/route_detours.tcl`` (which fails on a database without route guides, as on
+``3_place.odb``), the junction's guides by net from ``BOX="1600 1150 1750 1311"
+scripts/junction_guides.tcl``, and the read logic's levels from
+``PAT='u_engine.u_sector_weight_table.*' scripts/table_read_levels.tcl``, each on the stage's
+database.
+
+The fix puts that read logic into the table's fence (``flow/turmerica_bf/regions.tcl``,
+``read_cone``; ``sector_read_levels`` 4, the fifth level already lying beyond the multiplexers).
+With the fence filled to 0.6 like the others, its held cells, with about four times the
+registers' signal pins for their area, kept the free placement pass at an overflow of 0.14 until
+it diverged (GPL-0305); filled to 0.4 (``sector_fence_density``) the pass converged, the read
+logic sits with the table (median x 1,969 to 1,996 um, table 1,980 um), and global routing gives
+the right-hand column above. The clock tree stage on that placement read setup +0.006 ns and hold
++0.065 / +0.045 ns after repair, with the registers at 3.249 to 3.894 ns at slow (3.931 to
+4.543 ns on the previous placement), since the tree's latest sinks were the sector table's
+entries.
 
 What was not done
 -----------------
