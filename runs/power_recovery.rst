@@ -739,12 +739,46 @@ the right-hand column above. The clock tree stage on that placement read setup +
 4.543 ns on the previous placement), since the tree's latest sinks were the sector table's
 entries.
 
+Detailed routing and the first repair rounds of that top (flow of ``10be158``, stage logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top after detailed routing
+     - Release 1.2
+     - Sector read logic fenced
+   * - violations after detailed routing
+     - 0
+     - 0
+   * - wire length
+     - 3,601,672 um
+     - 3,558,743 um
+   * - setup at slow / hold at slow / hold at fast, extracted (ns)
+     - -0.375 / -0.146 / -0.077
+     - -0.363 / +0.025 / -0.047
+   * - the same after the first repair round, ``5_3_eco`` (ns)
+     - +0.058 / +0.069 / +0.021
+     - +0.132 / +0.092 / +0.021
+
+The second setup round (``5_4_eco``: 7 cells resized, 17 buffers, 112 nets to route, +0.131 ns
+setup after its repair) stopped in detailed routing on congested route guides (DRT-0352): its
+incremental global route had counted the detailed wiring of every untouched net against
+capacities already lowered by the routing stage's adjustments. The ECO rounds now take half of
+each layer's adjustment (``flow/scripts/eco_round.tcl``, ``a563f91``), and the rounds were started
+again from ``5_4_hold``.
+
+The partition was signed off with ``--record`` on attempt 1 (``signoff run
+signoff/mode_fir.toml -j 3 --record``: SIGNOFF PASS, 29 groups, figures as in the table above;
+``runs/power_recovery/mode_fir_attempt1_signoff_record.txt``), so ``runs/signoff.csv`` now holds
+attempt 1's partition figures and release 1.2's top figures.
+
 What was not done
 -----------------
 
-The top has not been routed or signed off with the fixes, so the target (both levels at least
-10% under 243.16 mW, that is at most 218.84 mW) is not yet measured; the partition's part alone is
--17.0 mW and the top's tree estimate a further -11.6 mW. The partition's own checks other than
-``check-clock-fir`` and ``check-layout-fir`` (scan, views, trunk, current density) were not run on
-attempt 1. The top's insertion at slow stays above the plan's 4.0 ns, and the candidate tree does
-not lower it. No clean-checkout build of the candidate was run.
+The top has not been brought through its repair rounds to GDS or signed off with the fixes, so the
+target (both levels at least 10% under 243.16 mW, that is at most 218.84 mW) is not yet measured;
+the partition's part alone is -17.0 mW and the top's tree estimate a further -11.6 mW. Its
+registers' insertion at slow was 3.249 to 3.894 ns at the clock tree stage of the fenced run,
+under the plan's 4.0 ns, but ``make check-clock-top`` has not judged a routed layout of it. No
+clean-checkout build of the candidate was run, and ``make copy-power`` and the merged grid were
+not run on it.

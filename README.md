@@ -42,8 +42,10 @@ clone with an empty build folder rebuilt the partition byte for byte and the top
 from its routed stage on, gave
 SIGNOFF PASS at both levels with every figure of the sign-off reports unchanged, and failed only
 the listed `check-clock-top` (`runs/clean_build.rst`, last section). The flow on `main` is now
-that of the first power recovery attempt, whose top is not yet routed or signed off (see What is
-open).
+that of the first power recovery attempt: its partition is signed off (SIGNOFF PASS by `signoff
+run --record`, 45.14 mW), and `runs/signoff.csv` holds that partition's figures beside release
+1.2's top figures; its top is routed but not yet through its repair rounds or signed off (see
+What is open). The figures in the table below are release 1.2's unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -123,14 +125,21 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
 - Power recovery is under way and not released. The breakdown of peak power is recorded
   (`runs/power_recovery.rst`): the largest avoidable part is the clock trees, built from the
   largest buffer throughout (7.76 mW a partition, 23.75 mW at the top, of 243.16 mW). The flow on
-  `main` now builds them from smaller buffers, mirrors cells in a stage of its own and holds the
-  map's fence through the top's free placement. With it the partition passes every sign-off group
-  but `record` (its area and wire moved) at 45.14 mW instead of 49.38 mW, with setup +0.512 ns and
-  hold +0.058 ns (release 1.2: +0.487 and +0.055 ns). The top has been built on it through the
-  clock tree stage (setup +0.065 ns after the stage's repair, clock power about 11.6 mW less by
-  estimate), but not yet routed or signed off, and its registers' insertion at slow rises to
-  4.543 ns. Until both levels pass, release 1.2 is the signed-off state, and its layouts are
-  those that the flow of `06bd73a` builds, not the flow on `main`.
+  `main` now builds them from smaller buffers, mirrors cells in a stage of its own, holds the
+  map's fence through the top's free placement and fences the sector weight table's read logic
+  with the table. With it the partition is **SIGNOFF PASS** by `signoff run --record` at
+  45.14 mW instead of 49.38 mW, with setup +0.512 ns and hold +0.058 ns (release 1.2: +0.487 and
+  +0.055 ns), and its scan, views, trunk and current-density checks pass. The top's first build on
+  it left the table's read logic in the spine, and global routing detoured the nets through the
+  junction of spine and band (-0.962 ns setup, -0.721 ns hold after repair); with the read logic
+  fenced it reads +0.151 ns setup and +0.033 ns hold at slow after global routing, routes with 0
+  violations, and reads +0.132 / +0.092 / +0.021 ns (setup slow, hold slow, hold fast) after its
+  first repair round, with its registers at 3.249 to 3.894 ns at slow at the clock tree stage.
+  Its second repair round stopped on congested route guides (DRT-0352); the ECO rounds now route
+  with half the layer adjustments and were restarted, and the top is not yet at GDS or signed
+  off, so the 10% target (at most 218.84 mW) is not yet measured. Until both levels pass, release
+  1.2 is the signed-off state, and its layouts are those that the flow of `06bd73a` builds, not
+  the flow on `main`.
 - `signoff run --release` has not been run at either level, since the items above stay open.
 
 ## Releases
