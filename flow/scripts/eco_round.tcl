@@ -80,12 +80,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
-# The incremental route counts the detailed wiring of every untouched net as usage, so the full
-# adjustments of the routing stage count the same tracks twice. With them, the 112 nets of a
-# 23-cell setup round at the top got congested guides, which the detailed router refuses
-# (DRT-0352). A round takes half of each layer's adjustment.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer [expr {$adjustment / 2.0}]
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion
 if {$repair eq "setup"} {
