@@ -204,3 +204,7 @@ The partition's sign-off step is again the whole critical path.
 A clean clone of commit ``217b212`` (the first power recovery attempt's flow) ran ``.ci/run`` with
 an empty ``HOME`` while the top's candidate was routed at 12 threads beside it: 10 of 10 steps
 passed in 1,134 s (19 minutes).
+
+A clean clone of commit ``1259636`` (the flow with the sector table's read logic fenced and the
+halved ECO adjustments since reverted) ran ``.ci/run`` with an empty ``HOME`` at nice 10 while the
+top's repair rounds ran at 12 threads beside it: 10 of 10 steps passed in 841 s.

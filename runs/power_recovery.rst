@@ -763,9 +763,10 @@ Detailed routing and the first repair rounds of that top (flow of ``10be158``, s
 The second setup round (``5_4_eco``: 7 cells resized, 17 buffers, 112 nets to route, +0.131 ns
 setup after its repair) stopped in detailed routing on congested route guides (DRT-0352): its
 incremental global route had counted the detailed wiring of every untouched net against
-capacities already lowered by the routing stage's adjustments. The ECO rounds now take half of
-each layer's adjustment (``flow/scripts/eco_round.tcl``, ``a563f91``), and the rounds were started
-again from ``5_4_hold``.
+capacities already lowered by the routing stage's adjustments. Taking half of each layer's
+adjustment in the rounds' incremental route (``a563f91``) did not help: run again from
+``5_4_hold``, the same round, with the same 112 nets, again left congested guides and stopped at
+DRT-0352, so that change was reverted and the stop is open.
 
 The partition was signed off with ``--record`` on attempt 1 (``signoff run
 signoff/mode_fir.toml -j 3 --record``: SIGNOFF PASS, 29 groups, figures as in the table above;

@@ -135,9 +135,9 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
   fenced it reads +0.151 ns setup and +0.033 ns hold at slow after global routing, routes with 0
   violations, and reads +0.132 / +0.092 / +0.021 ns (setup slow, hold slow, hold fast) after its
   first repair round, with its registers at 3.249 to 3.894 ns at slow at the clock tree stage.
-  Its second repair round stopped on congested route guides (DRT-0352); the ECO rounds now route
-  with half the layer adjustments and were restarted, and the top is not yet at GDS or signed
-  off, so the 10% target (at most 218.84 mW) is not yet measured. Until both levels pass, release
+  Its second repair round (112 nets to route) stops on congested route guides (DRT-0352), with
+  the routing stage's layer adjustments and with half of them, so the top is not yet at GDS or
+  signed off, and the 10% target (at most 218.84 mW) is not yet measured. Until both levels pass, release
   1.2 is the signed-off state, and its layouts are those that the flow of `06bd73a` builds, not
   the flow on `main`.
 - `signoff run --release` has not been run at either level, since the items above stay open.
