@@ -44,36 +44,31 @@ reason = "no register has a field in bits 23:20 or 31:30 (the register map leave
 # Clock domain crossings: the acquisition FIFO between clk_acq and clk_core, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[2]", "u_fifo.rd_running"]
-reason = "the FIFO's Gray-coded pointers, each bit into a two-stage synchroniser of the other clock (synthesis shares the read pointer's top bit, rd_count[2], with the Gray code's top bit), and rd_running, which tells the write side that the read side is out of reset"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[2]", "u_fifo.rd_running", "u_fifo.u_rd_running_sync.stage[1]", "u_fifo.u_wr_reset.stage[1]"]
+reason = "the FIFO's Gray-coded pointers, each bit into a two-stage synchroniser of the other clock (synthesis shares the read pointer's top bit, rd_count[2], with the Gray code's top bit); the reset handshake between the two sides: rd_running, which holds the write pointer in reset on clk_acq while the read side is stopped, its copy on clk_acq coming back through three clk_core stages before the read side starts, and the write side's reset into a two-stage clk_core synchroniser that resets the read side on a clk_core edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.entry"]
-reason = "the FIFO's four words are read in the core clock's domain only where the synchronised write pointer shows them written, through a select from the core clock's own read pointer"
+reason = "the FIFO's four words have no reset and are written only on clk_acq; they are read in the core clock's domain only where the synchronised write pointer shows them written, through a select from the core clock's own read pointer, and the read side starts after a reset only once the write side has cleared its pointer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset.u_core_seq.u_sync.stage"]
-reason = "the core reset is asserted asynchronously and released through the core reset sequencer's synchroniser"
+to = ["u_reset.u_core_seq.u_sync.stage", "u_fifo.u_rd_port_sync.stage"]
+reason = "the core reset is sampled by two-stage synchronisers in assertion and release: the core reset sequencer's on clk_core, and the FIFO write side's on clk_acq, which lowers acq_ready on a clk_acq edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_bus_n"]
-to = ["u_reset.u_bus_seq.u_sync.stage"]
-reason = "the bus reset is asserted asynchronously and released through the bus reset sequencer's synchroniser"
+to = ["u_reset.u_bus_seq.u_sync.stage", "u_reset.u_bus_response.stage"]
+reason = "the bus reset is sampled by the bus reset sequencer's synchroniser in assertion and release, and asserts the response valids' reset synchroniser asynchronously (AXI has BVALID and RVALID low during reset), which releases on clk_core before the sequencer's reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_acq_n"]
 to = ["u_fifo.u_wr_reset.stage"]
-reason = "the acquisition reset is asserted asynchronously and released through the FIFO write side's reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_fifo.u_wr_reset.stage[1]", "u_reset.u_core_seq.rst_n_q"]
-reason = "each FIFO side is held in reset while the other one is: the core side's reset enters the write side's reset synchroniser, and the write side's reset the read side's"
+reason = "the acquisition reset is asserted asynchronously in its own domain and released through the FIFO write side's reset synchroniser"
 
 # Scan
 [[inserted]]

@@ -315,10 +315,15 @@ module turmerica_bf_tb;
                        s_axi_awready, s_axi_wready, s_axi_arready, core_held_edges >= 5, bus_held_edges >= 5));
       end
     end
-    if (monitors_on && &bus_low[5:1]) begin
+    // AXI has the slave drive BVALID and RVALID low during reset, so from the first edge after
+    // ARESETn falls (an edge within 1 ns of the fall may still see them)
+    if (monitors_on && !rst_bus_n && $realtime - bus_port_fall >= 1.0) begin
       if (s_axi_bvalid || s_axi_rvalid) begin
-        fail("bvalid or rvalid high during the bus reset");
+        fail($sformatf("bvalid %0b or rvalid %0b high at clk_core edge %0d of the bus reset", s_axi_bvalid, s_axi_rvalid,
+                       bus_held_edges));
       end
+    end
+    if (monitors_on && &bus_low[5:1]) begin
       if (bus_phase) begin
         fail("bus_phase high during the bus reset");
       end
@@ -425,6 +430,21 @@ module turmerica_bf_tb;
   realtime last_release = -1.0e9;
   bit      expect_ready = 1'b0;
   longint  ready_low_count = 0;
+
+  // acq_ready is registered on clk_acq, and a core reset alone leaves the acquisition domain
+  // running, so while rst_acq_n is high it changes only at clk_acq edges
+  realtime acq_edge_time = -1.0e9;
+
+  always @(posedge clk_acq) begin
+    acq_edge_time = $realtime;
+  end
+
+  always @(acq_ready) begin
+    if (monitors_on && !test_mode && rst_acq_n && $realtime != acq_edge_time) begin
+      fail($sformatf("acq_ready changed to %0b %0.3f ns after a clk_acq edge with rst_acq_n high", acq_ready,
+                     $realtime - acq_edge_time));
+    end
+  end
 
   always @(posedge clk_acq) begin
     if (monitors_on) begin
@@ -2533,6 +2553,30 @@ module turmerica_bf_tb;
       logic [383:0] instants [$];
       realtime last_arrival;
       int kept;
+
+      // A write and a read response held by the host when ARESETn falls, at a random point of a
+      // clk_core cycle; the monitor checks bvalid and rvalid at every edge of the reset
+      for (int i = 0; i < 8; i++) begin
+        longint write_id;
+        longint read_id;
+        host.bready_delay = 1_000_000;
+        host.rready_delay = 1_000_000;
+        write_id = host.ask_write(ADDR_IRQ_ENABLE, 32'h1, 4'b1111);
+        read_id  = host.ask_read(ADDR_SHOT_LEN);
+        for (int c = 0; c < 400 && !(s_axi_bvalid && s_axi_rvalid); c++) @(posedge clk_core);
+        if (!(s_axi_bvalid && s_axi_rvalid)) fail("bench error: responses not held before the bus reset");
+        cycles($urandom_range(3, 0));
+        #(real'($urandom_range(7400, 50)) / 1000.0);
+        reset_pulse(1'b0, 1'b1, 1'b0);
+        host.bready_delay = 0;
+        host.rready_delay = 0;
+        wait (host.writes_done >= write_id && host.reads_done >= read_id);
+        host.write_results.delete(write_id);
+        host.read_results.delete(read_id);
+        host.read_values.delete(read_id);
+        cycles(8);
+      end
+      apply_write(ADDR_IRQ_ENABLE, 32'h1);
 
       config_write(ADDR_IRQ_ENABLE, 32'h1);
       random_config();

@@ -13,28 +13,25 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_pins u_fifo.u_rd_gray_sync.stage*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_rd_gray_sync.stage*/D]
 
-# Read side running
-# A level that rises once after the read side leaves reset, through a two-flop synchronizer.
+# Reset handshake
+# The read side's running flag goes to clk_acq, where it holds the write pointer in reset, and
+# comes back through three clk_core stages before the read side starts. The write side's reset
+# reaches the read side through two clk_core stages. Each is a level that stays put for many
+# cycles of the receiving clock.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_pins u_fifo.u_rd_running_sync.stage*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_rd_running_sync.stage*/D]
-
-# Reset notifications
-# Each side's reset asserts the other side's reset synchronizer asynchronously, which releases
-# it two edges of its own clock later. The bound keeps the assertion within a core cycle. The
-# sources are the reset registers, so that the test mode's direct reset paths keep their own
-# timing.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_reset.u_core_seq.rst_n_q*] \
-  -to [get_pins u_fifo.u_wr_reset.stage*/RESET_B]
-set_false_path -hold -from [get_cells u_reset.u_core_seq.rst_n_q*] -to [get_pins u_fifo.u_wr_reset.stage*/RESET_B]
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_fifo.u_wr_reset.stage*] \
-  -to [get_pins u_fifo.u_rd_reset.stage*/RESET_B]
-set_false_path -hold -from [get_cells u_fifo.u_wr_reset.stage*] -to [get_pins u_fifo.u_rd_reset.stage*/RESET_B]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks acq_clk] \
+  -to [get_pins u_fifo.u_rd_running_echo.stage*/D]
+set_false_path -hold -from [get_clocks acq_clk] -to [get_pins u_fifo.u_rd_running_echo.stage*/D]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks acq_clk] \
+  -to [get_pins u_fifo.u_wr_reset_sync.stage*/D]
+set_false_path -hold -from [get_clocks acq_clk] -to [get_pins u_fifo.u_wr_reset_sync.stage*/D]
 
 # Entry words
 # An entry is written on the clk_acq edge that moves the write pointer announcing it, and read
 # on clk_core only after that pointer has passed the synchronizer, two core edges later at
-# least. It is then held until the read pointer has passed it. The bound of one core cycle lets
-# every bit settle before it can be read.
+# least. It is then held until the read pointer has passed it, and it has no reset. The bound of
+# one core cycle lets every bit settle before it can be read.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_fifo.entry*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells u_fifo.entry*] -to [get_clocks core_clk]

@@ -2,11 +2,13 @@
 // first, to the register file over a four-phase req/ack handshake. Every bus_clk edge is a
 // clk_core edge, so the handshake crosses without synchronizers and each path gets a full core
 // period. Ready stays low while either domain is down, and a transfer still waiting on the core
-// side when the core domain blocks ends with SLVERR.
+// side when the core domain blocks ends with SLVERR. The response valids also clear as soon as
+// rst_bus_n falls (response_rst_n), as AXI asks of a slave during reset.
 
 module bf_axi_slave (
   input  logic        bus_clk,
   input  logic        bus_rst_n,
+  input  logic        response_rst_n,
   input  logic        bus_block,
   input  logic        bus_down,
   input  logic        core_block,
@@ -68,6 +70,7 @@ module bf_axi_slave (
   logic        ar_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
+  logic        valid_rst_n;
 
   logic        aw_clk;
   logic        w_clk;
@@ -107,8 +110,6 @@ module bf_axi_slave (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
       bresp_error   <= 1'b0;
       req           <= 1'b0;
       req_write     <= 1'b0;
@@ -119,8 +120,6 @@ module bf_axi_slave (
       s_axi_awready <= accept && !aw_held_next && !bvalid_next;
       s_axi_wready  <= accept && !w_held_next && !bvalid_next;
       s_axi_arready <= accept && !ar_held_next && !rvalid_next;
-      s_axi_bvalid  <= bvalid_next;
-      s_axi_rvalid  <= rvalid_next;
 
       if (write_end) begin
         bresp_error <= !write_good;
@@ -132,6 +131,21 @@ module bf_axi_slave (
       end else if (finish) begin
         req <= 1'b0;
       end
+    end
+  end
+
+  // Response valids
+  // The port's own reset synchronizer asserts with rst_bus_n and releases first, so the
+  // sequencer's reset sets the release edge.
+  assign valid_rst_n = bus_rst_n & response_rst_n;
+
+  always_ff @(posedge bus_clk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= bvalid_next;
+      s_axi_rvalid <= rvalid_next;
     end
   end
 

@@ -43,6 +43,7 @@ module turmerica_bf (
   logic         bus_rst_n;
   logic         bus_block;
   logic         bus_down;
+  logic         bus_response_rst_n;
   logic         bus_clk;
 
   // Bus to register file
@@ -118,7 +119,8 @@ module turmerica_bf (
     .core_down  (core_down),
     .bus_rst_n  (bus_rst_n),
     .bus_block  (bus_block),
-    .bus_down   (bus_down)
+    .bus_down   (bus_down),
+    .bus_response_rst_n (bus_response_rst_n)
   );
 
   bf_bus_clock u_bus_clock (
@@ -132,6 +134,7 @@ module turmerica_bf (
   bf_axi_slave u_axi (
     .bus_clk         (bus_clk),
     .bus_rst_n       (bus_rst_n),
+    .response_rst_n  (bus_response_rst_n),
     .bus_block       (bus_block),
     .bus_down        (bus_down),
     .core_block      (core_block),
@@ -220,6 +223,7 @@ module turmerica_bf (
   bf_acq_fifo u_fifo (
     .wr_clk     (clk_acq),
     .wr_rst_n   (rst_acq_n),
+    .rd_port_n  (rst_core_n),
     .test_mode  (test_mode),
     .acq_valid  (acq_valid),
     .acq_ready  (acq_ready),
