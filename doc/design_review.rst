@@ -69,7 +69,7 @@ architecture is reviewed the same way and added here.
        was in reset.
      - serious
      - The FIFO is reset as a whole and ``acq_ready`` stays low until both sides are out of reset
-       and their pointers agree. The minimum reset length covers the synchronizers.
+       and their pointers agree (row 34 gives how each side's reset reaches the other).
      - ``test=reset_acq``, ``test=reset_core``, ``test=reset_all``, at each pointer value and in
        each cycle of a transfer
    * - 7
@@ -317,3 +317,24 @@ architecture is reviewed the same way and added here.
        release 1.2's figures (top +0.111985 and +0.054976 ns, partition +0.48692 and +0.054572
        ns) and the flat timing across the partitions' boundary at least +0.817 and +0.086 ns.
      - not yet covered: no candidate has been routed
+   * - 33
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` cleared only with the bus domain's register reset, at
+       the fifth ``clk_core`` edge after ``rst_bus_n`` fell, so a held response stayed valid for
+       four edges of ARESETn against the AXI rule for a slave in reset.
+     - serious
+     - A reset synchronizer of their own on ``rst_bus_n`` clears both valids as the port falls,
+       and they leave reset with the bus domain.
+     - ``test=reset_bus`` (responses held across the fall at random points of the cycle), checked
+       at every ``clk_core`` edge of every bus reset
+   * - 34
+     - Each side of the acquisition FIFO asserted the other side's reset synchronizer
+       asynchronously. An acquisition reset cleared the entry words and the read pointers through
+       different reset trees at times unrelated to ``clk_core``, so the pairing could take a
+       cleared second beat, and a core reset lowered ``acq_ready`` between two ``clk_acq`` edges.
+     - serious
+     - Each side learns of the other's reset through a synchronizer of its own clock. The write
+       pointer is cleared only once the read side's running flag has crossed over, the read side
+       starts only once the write side has seen it stop, and the entry words have no reset.
+     - ``test=reset_core``, ``test=reset_acq``, ``test=reset_all``, ``test=registers``, with the
+       bench's check of ``acq_ready`` against ``clk_acq`` edges and the design's assertion that the
+       FIFO's read side changes only at ``clk_core`` edges

@@ -205,18 +205,22 @@ Clocks
 ------
 
 ``clk_core`` (133 MHz) and ``clk_acq`` (20 MHz) are independent inputs. ``clk_acq`` may have any
-phase and a frequency up to 20 MHz. The bus clock is made inside from ``clk_core``, and the
-chip never supplies it. An AXI master in the chip must run on ``clk_core`` and use the
-``bus_phase`` output as its clock enable, as the interface specification describes. A master on a
-divider of its own would be out of phase with the slave after about half of all resets.
+phase and a frequency up to 20 MHz, and may stop between beats while no reset is held. A shot in
+progress then waits and finishes once the clock and the beats return. The bus clock is made
+inside from ``clk_core``, and the chip never supplies it. An AXI master in the chip must run on
+``clk_core`` and use the ``bus_phase`` output as its clock enable, as the interface specification
+describes. A master on a divider of its own would be out of phase with the slave after about half
+of all resets.
 
 Both clocks must run while a reset is held, because the core and bus resets are synchronized in
-assertion as well as release.
+assertion as well as release and each side of the acquisition FIFO learns of a reset of the
+other through a synchronizer.
 
 Resets and start-up
 -------------------
 
-Each reset must be held low for at least 210 ns with both clocks running. The resets may be
+Each reset must be held low for at least the minimum length given in the interface
+specification (section Resets), which depends on the ``clk_acq`` frequency. The resets may be
 applied in any order and may overlap. After power-up the chip must:
 
 1. release ``rst_core_n``, ``rst_bus_n`` and ``rst_acq_n``;

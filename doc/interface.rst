@@ -34,7 +34,7 @@ Clocks
      - AXI4-Lite slave
    * - ``acq_clk``
      - port ``clk_acq``
-     - 20 MHz, asynchronous to ``clk_core``
+     - up to 20 MHz, asynchronous to ``clk_core``
      - write side of the acquisition FIFO
 
 Every rising edge of ``bus_clk`` is a rising edge of ``clk_core``. The output ``bus_phase`` is
@@ -62,57 +62,85 @@ domain (and the partitions, for the core reset) and leaves the others running.
      - Kept
    * - ``rst_core_n``
      - shot engine, tables, gains, mode definitions, ``SHOT_*``, ``FLAGS``, ``IRQ_*``, BIST
-       results, the read side of the acquisition FIFO, all four partitions
+       results, all four partitions, the acquisition FIFO (its write side through a synchronizer)
      - coefficient and map SRAM contents (a map update cut by the reset can leave one bin wrong)
    * - ``rst_bus_n``
      - AXI4-Lite slave, bus clock divider
      - everything in the core domain, including a shot in progress
    * - ``rst_acq_n``
-     - write side of the acquisition FIFO
-     - everything else
+     - the acquisition FIFO (its read side through a synchronizer)
+     - everything else, including a first beat waiting for its second
 
 Minimum length
-   Each reset must be held low for at least 210 ns (four ``clk_acq`` periods and 28 ``clk_core``
-   periods) with ``clk_core`` and ``clk_acq`` running. This covers the synchronizers that carry a
-   reset to the other side of the acquisition FIFO and the three-stage release below.
+   Each reset must be held low for at least the longer of 28 ``clk_core`` periods (210.5 ns) and
+   four ``clk_acq`` periods, with ``clk_core`` and ``clk_acq`` running. With ``clk_acq`` at 20 MHz
+   this is 210.5 ns, and at 10 MHz it is 400 ns. A shorter low pulse is not allowed, and its
+   effect is not defined.
+
+Counting edges
+   Edges of a clock are counted from the change of a reset port. The first edge after the change
+   is the first, or the second where the change meets the setup window of the first synchronizer
+   stage.
 
 Core and bus resets
    Both domains are clocked from ``clk_core``, so their resets are synchronized to ``clk_core`` in
-   assertion as well as release. Two cycles after the port falls the domain stops: its AXI
-   channels stop accepting at the next ``bus_clk`` edge and it starts no new access between the
-   bus and core domains. The bus domain is then blocked two cycles later. The core domain first
-   lets the accesses it has already started finish (a coefficient access takes at most 16 cycles)
-   and is blocked 18 cycles after it stops. While blocked, requests and responses between the bus
-   and core domains are ignored and SRAM enables are held low. One cycle after the block the
-   domain's registers are reset. On release the registers leave reset first and the block is
-   lifted one cycle later. The partitions take the register stage of the core reset on their
-   ``rst_core_n``. Because every register of a domain is cleared on one clock edge, a transfer
-   between the bus and core domains is either complete or not started when the other side
-   resets.
+   assertion as well as release, through two stages. At the second edge after the port falls the
+   domain stops. Its AXI ready outputs fall at the next ``bus_clk`` edge, and it starts no new
+   access between the bus and core domains. The bus domain is blocked at the fourth edge and its
+   registers are reset at the fifth. The core domain first lets the accesses it has already started
+   finish (a coefficient access takes at most 16 cycles), so it is blocked at the 20th edge and its
+   registers are reset at the 21st. While a domain is blocked, requests and responses between the
+   bus and core domains are ignored and SRAM enables are held low. On release the registers leave
+   reset at the third edge after the port rises and the block is lifted at the fourth. The
+   partitions take the register stage of the core reset on their ``rst_core_n``. Because every
+   register of a domain is cleared on one clock edge, a transfer between the bus and core domains is
+   either complete or not started when the other side resets.
+
+AXI channels
+   A handshake can still complete at the fourth ``clk_core`` edge after ``rst_bus_n`` or
+   ``rst_core_n`` falls. From the fifth edge until the reset has been released, no AXI channel
+   accepts a transfer (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
+   ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every ``clk_core`` edge at which
+   ``rst_bus_n`` is low, and leave reset with the rest of the bus domain.
+
+Acquisition FIFO in a core reset
+   The read side of the FIFO is part of the core domain and is reset with it. The write side samples
+   ``rst_core_n`` through its own two-stage synchronizer on ``clk_acq``. ``acq_ready`` falls at the
+   third ``clk_acq`` edge after ``rst_core_n`` falls, and a beat can still be accepted at that edge.
+   With ``clk_acq`` at 20 MHz, ``acq_ready`` is low 200 ns after the fall. While ``rst_acq_n`` is
+   high, ``acq_ready`` changes only at ``clk_acq`` edges. Once the read side is in reset, its reset
+   crosses to ``clk_acq`` through a two-stage synchronizer and the write pointer is reset at a
+   ``clk_acq`` edge, so the write pointer is never cleared while the read side can still read. Beats
+   still in the FIFO are lost. ``acq_ready`` rises again only after the read side has left reset and
+   the write side has seen it running through the same synchronizer.
 
 Acquisition reset
-   The FIFO is reset as a whole. Its write side is reset by ``rst_acq_n`` or by the core-side
-   reset brought over by a synchronizer, and its read side by the core reset or by the write-side
-   reset brought back by a synchronizer. ``acq_ready`` stays low until both sides are out of reset
-   and their pointers agree. Beats waiting in the FIFO when either side resets are lost.
+   ``acq_ready`` is low at every ``clk_acq`` edge at which ``rst_acq_n`` is low, and the write
+   side leaves reset at the second ``clk_acq`` edge after the port rises. The read side samples
+   ``rst_acq_n`` through a two-stage synchronizer on ``clk_core`` and is reset at the second
+   ``clk_core`` edge after the fall. A beat popped on the core side before that edge is delivered
+   whole, and every beat still in the FIFO at that edge is lost. The write pointer is then reset
+   as in a core reset. The FIFO entries have no reset, and an entry is read only once the
+   synchronized write pointer shows it written, so no cleared or partly cleared beat is ever
+   delivered. A first beat that has already left the FIFO and waits for its second is kept, and
+   after the reset a lone second beat pairs with it. On release the read side leaves reset two
+   or three ``clk_core`` edges after the write side, and ``acq_ready`` rises once the write side
+   has seen the read side running.
 
-From the fourth ``clk_core`` cycle after ``rst_bus_n`` or ``rst_core_n`` falls until the reset
-has been released, no AXI channel accepts a transfer (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low). The ready outputs are registered on ``bus_clk`` behind the two-stage
-reset synchronizer, so they can still be high in the second and third cycles. While the bus
-domain is reset ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+Accesses cut by a reset
+   An access that the core domain has started when ``rst_core_n`` falls finishes normally and
+   gets OKAY, except a map read still waiting behind a map update when the core domain is
+   blocked, which may end with OKAY or with SLVERR. A transfer that the slave has accepted but the
+   core domain has not started (for example a read waiting behind a write) completes with SLVERR
+   and changes nothing. A write of which only the address or only the data was accepted waits and
+   is served after the reset. A transfer offered in the first cycle after a reset ends waits for
+   the ready signal and is then served normally.
 
-An access that the core domain has started when ``rst_core_n`` falls finishes normally and gets
-OKAY, except a map read still waiting behind a map update when the core domain is blocked, which
-may end with OKAY or with SLVERR. A transfer that the slave has accepted but the core domain has
-not started (for example a read waiting behind a write) completes with SLVERR
-(``s_axi_rdata`` = 0) and changes nothing. A write of which only the address or only the data was
-accepted waits and is served after the reset. A transfer offered in the first cycle after a reset
-ends waits for the ready signal and is then served normally.
-
-``test_mode = 1`` bypasses the reset synchronizers, so the three reset ports act directly on their
-registers during scan. They must be held high while the chains shift, and may be pulsed only in
-capture cycles.
+Test mode
+   ``test_mode = 1`` bypasses the reset synchronizers, so the three reset ports act directly on
+   their registers during scan, and the write pointer and the read side of the acquisition FIFO are
+   reset directly by either ``rst_core_n`` or ``rst_acq_n``. The ports must be held high while the
+   chains shift, and may be pulsed only in capture cycles.
 
 Top-level ports
 ---------------
@@ -143,7 +171,7 @@ Top-level ports
      - 1
      -
      - west
-     - acquisition clock, 20 MHz
+     - acquisition clock, up to 20 MHz
    * - ``rst_acq_n``
      - in
      - 1
@@ -262,9 +290,10 @@ out against its clock. Every data port is registered inside the top, except ``sc
 Scan chains are kept per clock domain: ``scan_in[2P+c]`` and ``scan_out[2P+c]`` are chain ``c``
 (0 or 1) of partition ``u_firP``, chains 8 to 11 are the top's core domain (the bus registers
 included) and chain 12 is the acquisition domain. Every flop is a scan flop. In test mode
-(``test_mode = 1``) every SRAM enable is held low, so that shifting never writes a macro. An AXI
-access to a coefficient or the map in test mode is answered OKAY, a write changes nothing, and
-the data of a read is not defined.
+(``test_mode = 1``) every SRAM enable is held low, so that shifting never writes a macro. A
+coefficient access or a map read in test mode is answered OKAY, a coefficient write changes
+nothing, and the data of a read is not defined. A write to the map window gets SLVERR, as at any
+time.
 
 Acquisition
 -----------
@@ -285,11 +314,12 @@ unpaired beat. Once the last instant of a shot has been read, beats are read and
 as between shots.
 
 A beat reaches the read side of the FIFO at most 200 ns after it is accepted while the FIFO is
-not backed up. Instant 0 of a shot is the first complete instant whose first beat is read from the
-FIFO after the trigger. An instant whose first beat was read before the trigger and whose second
-beat is read after it is discarded without counting a drop. So a first beat accepted at least
-200 ns after the trigger belongs to the shot, and one accepted at least 200 ns before it does not. A testbench must not accept a first beat
-within 200 ns of a trigger.
+not backed up. In this section the trigger is the ``clk_core`` edge that samples ``shot_trig``
+high. Instant 0 of a shot is the first complete instant whose first beat is read from the FIFO
+after the trigger. An instant whose first beat was read before the trigger and whose second beat
+is read after it is discarded without counting a drop. So a first beat accepted at least 200 ns
+after the trigger belongs to the shot, and one accepted at least 200 ns before it does not. A
+first beat must not be accepted within 200 ns of a trigger.
 
 Signal processing
 -----------------
@@ -341,10 +371,13 @@ Shots
 
 A rising edge on ``shot_trig`` (high in a cycle after a low cycle; the previous value resets to
 high) starts a shot when no shot, BIST run or map clear is in progress. Otherwise the edge is
-ignored and sets ``FLAGS.TRIG_LOST``. A shot processes ``SHOT_LEN`` instants and ends when the
-last one has been added to the map. ``IRQ_STATUS.SHOT_DONE`` is then set. ``SHOT_COUNT`` counts
-the instants of the current or last shot that have been added to the map or passed over
-(``b > 255``).
+ignored and sets ``FLAGS.TRIG_LOST``. After a core reset a rising edge counts only if
+``shot_trig`` is low at the fourth ``clk_core`` edge after ``rst_core_n`` rises or at a later
+edge (counted as in section Resets). An earlier rising edge is ignored without ``TRIG_LOST``.
+
+A shot processes ``SHOT_LEN`` instants and ends when the last one has been added to the map.
+``IRQ_STATUS.SHOT_DONE`` is then set. ``SHOT_COUNT`` counts the instants of the current or last
+shot that have been added to the map or passed over (``b > 255``).
 
 With instants arriving back to back, the engine finishes one instant every 256 ``clk_core``
 cycles in the steady state. At the rated 500 kS/s it finishes one instant per arriving instant
@@ -354,10 +387,13 @@ AXI4-Lite slave
 ---------------
 
 The slave has 16-bit addresses and 32-bit data and follows AXI4-Lite. It holds one write and one
-read. A write is performed once both its address and its data have been accepted. When a read and
-a write become ready to perform in the same ``bus_clk`` cycle, the write is performed first. The
-response of each access comes after the access is complete, and a new address on the same channel
-is accepted only after the response has been taken.
+read. The read and write channels are independent. A read is accepted and served while a write
+waits for its other half or while its response is held, and the reverse. A write is performed
+once both its address and its data have been accepted. Accesses are performed one at a time in
+the order in which they became ready, and when a read and a write become ready in the same
+``bus_clk`` cycle, the write is performed first. The response of each access comes after the
+access is complete, and a new address on the same channel is accepted only after the response
+has been taken.
 
 A write or read gets SLVERR, and a failed write changes nothing, when:
 
@@ -365,6 +401,8 @@ A write or read gets SLVERR, and a failed write changes nothing, when:
 * a write has a ``wstrb`` other than ``4'b1111``;
 * it writes a read-only register or the map window;
 * it breaks the access rules of the next section.
+
+A read answered SLVERR returns ``s_axi_rdata`` = 0.
 
 Access rules and collisions
 ---------------------------
@@ -600,7 +638,7 @@ registers its side too.
    * - ``coef_ack``
      - out
      - 1
-     - one-cycle pulse when the access is done, at most 16 cycles after ``coef_req``
+     - one-cycle pulse when the access is done (see Coefficient access below)
    * - ``coef_rdata``
      - out
      - 16
@@ -638,10 +676,14 @@ Frame timing
    read of its last taps. The frame occupies the partition for 256 cycles.
 
 Coefficient access
-   The top sends coefficient requests only while no shot and no BIST run is in progress. A
-   request that arrives during a frame is served after the frame. Tap ``t`` of local mode ``q``
-   is slot ``t / 64`` of word ``64q + (t mod 64)``, slots 0 to 2 in ``u_coef0`` and 3 to 5 in
-   ``u_coef1``.
+   The top sends coefficient requests only while no shot and no BIST run is in progress.
+   ``coef_ack`` comes at most 16 cycles after ``coef_req``. A request that arrives during a frame
+   is held until the first cycle in which no frame is in progress, also while frames run back to
+   back, and its ``coef_ack`` comes at most 16 cycles after that cycle. A request in the same
+   cycle as ``smp_valid`` is served before that frame, which then uses the new coefficient.
+
+   Tap ``t`` of local mode ``q`` is slot ``t / 64`` of word ``64q + (t mod 64)``, slots 0 to 2 in
+   ``u_coef0`` and 3 to 5 in ``u_coef1``.
 
 BIST
    The top sends ``bist_start`` only while no shot is in progress. ``bist_start`` during a run is

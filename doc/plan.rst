@@ -204,8 +204,9 @@ Wall-loss map
 Instant ``n`` of a shot falls in bin ``n >> BIN_SHIFT``. Each sector value is scaled, clipped and
 added with saturation into an 8-bit cell by read-modify-write. ``u_map0`` holds sectors 0 to 7 and
 ``u_map1`` sectors 8 to 15, one bin a 64-bit word, so one instant costs one read and one write in
-each macro. The next update of the same bin comes 256 cycles later, long after the write, so
-updates need no forwarding. An AXI map read that meets an update waits a few cycles for its write.
+each macro. The next update of the same bin comes 256 cycles later, long after the write, so updates
+need no forwarding. An AXI map read waits while an update is in progress, from the update's read to
+its write. A map read therefore takes up to about 60 cycles, against about 10 when no update runs.
 The map accumulates over shots until ``CTRL.CLEAR``, which writes the 256 words of both macros.
 
 .. list-table:: Map memories
@@ -262,8 +263,9 @@ are timed as such. An AXI master in the chip runs on ``clk_core`` with ``bus_pha
 enable, and the AXI port budgets are stated against ``bus_clk``.
 
 ``acq_clk`` reaches only the FIFO storage, its write pointer and the write-side synchronizers.
-Only the Gray pointers and the resets cross, through ``bf_sync`` and ``bf_reset_sync``, and the
-core side reads an entry only after its write pointer has crossed.
+Only the Gray pointers, the read side's running flag and the resets cross, through ``bf_sync``
+and ``bf_reset_sync``, and the core side reads an entry only after its write pointer has
+crossed.
 
 Every clock gate is a ``bf_clock_gate``, the wrapper of ``sg13g2_slgcp_1``, with its SCE pin on
 ``scan_en``. Register groups that hold their value for long stretches (tables, gains and mode
@@ -302,46 +304,88 @@ Resets
 
 Each domain has an active-low reset port (``rst_core_n``, ``rst_bus_n``, ``rst_acq_n``), and
 a reset of one domain alone leaves the others running. The interface specification (section
-Resets) gives what each one clears and keeps.
+Resets) gives what each one clears and keeps, cycle by cycle, and the minimum length.
 
 The core and bus domains are both clocked from ``clk_core``, and a transfer between them has no
 synchronizer. An asynchronous reset that clears the registers of one side at slightly different
-times could let the other side capture half of a request, so both resets are synchronized to
-``clk_core`` in assertion as well as in release. Two cycles after the port falls the domain is
-blocked (AXI channels stop accepting, requests and responses between bus and core are ignored,
-SRAM enables are held low), and one cycle later its registers are reset on one clock edge. On
-release the registers come out of reset first and the block is lifted one cycle later. The
-partitions take the register stage of the core reset on their ``rst_core_n`` pin, timed as a
-synchronous signal, so they leave reset on the same edge as the core registers of the top. The bus
-clock divider is reset only by the synchronized bus reset, so the bus clock keeps running through
-a core reset and its phase after a bus reset is known.
+times could let the other side capture half of a request, so both resets go through a sequencer
+(``bf_reset_seq``) that synchronizes the port to ``clk_core`` in assertion as well as in release,
+through two stages. Two cycles after the port falls the domain stops. Its AXI ready outputs fall at
+the next ``bus_clk`` edge, and it starts no new access between bus and core. After that the domain
+is blocked (requests and responses between bus and core are ignored, SRAM enables are held low), and
+one cycle after the block its registers are reset on one clock edge. The bus domain is blocked two
+cycles after it stops. The core domain waits 18 cycles, because a coefficient write started just as
+it stops is acknowledged up to 18 cycles later (16 in the partition and two register stages), and a
+SLVERR from a core reset must mean that the write was not done. On release the registers leave reset
+at the third edge after the port rises and the block is lifted one cycle later. The partitions take
+the register stage of the core reset on their ``rst_core_n`` pin, timed as a synchronous signal, so
+they leave reset on the same edge as the core registers of the top. The bus clock divider is reset
+only by the synchronized bus reset, so the bus clock keeps running through a core reset and its
+phase after a bus reset is known.
 
-The acquisition FIFO is reset as a whole. Its write side is reset by ``rst_acq_n`` or by the core
-reset carried over by a synchronizer, and its read side by the core reset or by the write-side
-reset carried back. ``acq_ready`` stays low until both sides are out of reset and their pointers
-agree. This avoids a reader that sees a full FIFO of old beats after a write-side reset alone.
+AXI asks a slave to drive ``s_axi_bvalid`` and ``s_axi_rvalid`` low while ARESETn is low, and the
+sequencer reaches its register reset only at the fifth edge. So these two flops also take a reset
+synchronizer of their own on ``rst_bus_n``, which asserts with the port and releases two edges
+after it rises. The sequencer's reset releases later, so the valids leave reset with the rest of
+the bus domain.
 
-A reset must be held long enough that everything it clears is in reset before the port rises. The
-longest chain is a core reset reaching the write side of the FIFO.
+The read side of the acquisition FIFO is part of the core domain and is reset with it. Each side
+learns of a reset of the other through a two-stage synchronizer. The write side samples
+``rst_core_n`` on ``acq_clk`` and lowers ``acq_ready`` at a ``clk_acq`` edge within three periods
+of the fall, and ``rst_acq_n`` clears ``acq_ready`` at once through the write side's own reset
+synchronizer. The read side samples ``rst_acq_n`` on ``clk_core`` and is reset at the second edge
+after the fall. Beats that it pops before then are delivered whole.
+
+Outside test mode the write pointer is never reset from a port. We reset it only when the read
+side's running flag, which is low while the read side is in reset, has crossed to ``acq_clk``. A
+write pointer cleared under a running reader would look to the reader like a FIFO full of old beats,
+and clearing it only from the read side's reset rules that out for either reset. The read side in
+turn starts running only once the write side has seen it stop, through an echo of the flag with
+three ``clk_core`` stages, one more than the write pointer's synchronizer, so the cleared pointer is
+through before the first read. The flag stays low until the echo has come back, so the handshake
+completes after a reset of any length. ``acq_ready`` rises again once the read side runs and its flag has crossed back. The entry registers have no reset at all. The read
+side reads an entry only where the synchronized write pointer shows it written, so no cleared or
+half-cleared beat can reach the pairing. The pairing itself is in the core domain, so a first beat
+that waits there for its second survives an acquisition reset.
 
 .. list-table:: Reset chains
    :header-rows: 1
 
    * - Chain
-     - Worst case
-   * - core or bus reset, synchronizer, block, register reset
-     - 4 core cycles (30 ns)
-   * - core reset carried to the FIFO write side
-     - the chain above, then up to one ``acq_clk`` period to the first sampling edge and two
-       synchronizer stages (180 ns)
-   * - acquisition reset carried to the FIFO read side
-     - up to 3 core cycles (23 ns)
+     - Worst case (133 MHz and 20 MHz)
+   * - bus reset, synchronizer, stop, block, register reset
+     - 5 ``clk_core`` edges after the fall, 6 with a late synchronizer (45 ns)
+   * - bus reset to ``s_axi_bvalid`` and ``s_axi_rvalid``
+     - at once
+   * - core reset, synchronizer, stop, 18-cycle wait, block, register reset (FIFO read side
+       included)
+     - 21 ``clk_core`` edges, 22 with a late synchronizer (165 ns)
+   * - core reset to ``acq_ready``
+     - two ``acq_clk`` synchronizer stages and the ready register, 3 ``acq_clk`` edges, 4 with a
+       late synchronizer (200 ns)
+   * - core reset to the write pointer
+     - the core chain, then the running flag through two ``acq_clk`` stages
+   * - acquisition reset to ``acq_ready``
+     - at once
+   * - acquisition reset to the FIFO read side
+     - two ``clk_core`` stages, 2 edges, 3 with a late synchronizer (23 ns)
+   * - acquisition reset to the write pointer
+     - the chain above, then the running flag through two ``acq_clk`` stages
 
-The specification therefore sets the minimum length at 200 ns, four ``acq_clk`` periods, with
-``clk_core`` and ``clk_acq`` running.
+The pointer reset can land after the port has risen, which is harmless because the read side
+does not start and ``acq_ready`` stays low until the flag has crossed back. So the handshake sets
+no length. The length has to cover the two chains that must complete while the port is still
+low: the core sequencer reaches its register reset at the 21st ``clk_core`` edge after the fall
+(22nd with a late synchronizer, 165 ns), and ``acq_ready`` falls within four ``acq_clk`` periods
+(200 ns at 20 MHz). The 28 ``clk_core`` periods (210.5 ns) cover the first with six cycles to
+spare, and four ``acq_clk`` periods cover the second at every ``clk_acq`` frequency. In an
+acquisition reset the read side is in reset within 23 ns, and a bus reset is complete within
+45 ns, so neither sets the length. The specification therefore asks for the longer of 28
+``clk_core`` periods and four ``clk_acq`` periods, with both clocks running.
 
 ``test_mode`` bypasses the reset synchronizers, so that scan controls the asynchronous resets
-directly.
+directly. In test mode the FIFO's write pointer and read side are reset directly by either
+``rst_core_n`` or ``rst_acq_n``.
 
 
 Test
@@ -596,7 +640,8 @@ needs 4 modes x 64 steps = 256 cycles for a frame, because each lane takes one t
 taps a mode. That leaves 10 cycles (3.8%) of slack at the rated rate, so the engine does not back
 up the FIFO. With instants sent back to back the engine finishes one every 256 cycles. The other
 stages fit inside a frame: the gain stage needs 32 cycles, the crossbar 16 x 32 / 4 = 128, the
-recombination 32 in each 64-cycle slot, and the map a few cycles for its read-modify-write.
+recombination 32 in each 64-cycle slot, and the map one read-modify-write per instant, from the
+read when the last slot arrives to the write after the last sector value.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
