@@ -227,3 +227,31 @@ because the partition's hand-off views that its configuration names had not been
 The new run adds about 1.4 s to the ``bist`` test. The bench's runs took 44 s in all in the top's
 run and 53 s in the partition's (46 s and 40 s in the last full runs), on a machine loaded with
 other runs, so they stay over the 40 s that sign-off advises, as they were before.
+
+After the reset crossing repair
+-------------------------------
+
+The repair of the FIFO's reset crossings and the response valids changed the RTL that the draw
+reads, so two of the top's 30 mutants are new. Mutant 4 (the running flag's synchronizer never
+reset) has no place left, since that synchronizer has no reset now, and its redraw in the
+register file is caught by ``test=bist``. Mutant 28 is a new survivor:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 683 s
+  note: survivor 13 (all): rtl/top/bf_crossbar.sv:130: u_engine.u_crossbar.ovf_mode is never reset
+  note: survivor 28 (all): rtl/lib/bf_reset_sync.sv:21: u_engine.u_map0.test_mode stuck at 0 as the
+        condition of 'test_mode ? rst_n : stage[1]', in the logic of u_fifo.u_wr_reset.rst_sync_n
+  note: survivor 29 (all): bit 34 of 'x ^ y' stuck at 1 in 'not', in the logic of ...
+  note: survivor 92 (control): ...
+  note: survivor 93 (control): ...
+
+The run was ``signoff run signoff/turmerica_bf.toml --only lock,design,bench,coverage,mutants -j 5``
+on commit ``5664fa9`` and gave 27 of 30 and 18 of 20, as before. Mutant 28 makes the write side's
+reset synchronizer keep its two release stages in test mode. Only ``acq_ready`` takes that reset,
+and in test mode either reset port also resets the FIFO's read side, whose running flag must then
+cross to ``clk_acq`` and back before ``acq_ready`` can rise. That handshake takes at least two
+``clk_acq`` edges after the port rises, so the two extra stages never show at the ports. The
+locked bench does not pulse a reset in test mode in any case. This verdict rests on reading the
+RTL, not on a proof.
+

@@ -1,0 +1,82 @@
+Reset crossings
+===============
+
+Two faults in how a reset reached registers of another timing domain, both in the top's RTL.
+
+The response valids
+-------------------
+
+``s_axi_bvalid`` and ``s_axi_rvalid`` were cleared only by the bus sequencer's register reset,
+which comes two synchronizer stages, a stop and a block after the fall of ``rst_bus_n``. A
+response held by the master therefore stayed valid at the first four ``clk_core`` edges of
+ARESETn, where AXI has a slave drive both valids low. The two flops now also take a reset
+synchronizer of their own on ``rst_bus_n`` (``u_reset.u_bus_response``, asynchronous assertion,
+release two edges after the rise). The sequencer's reset releases later, so the valids leave reset
+with the rest of the bus domain, and the ready outputs keep their timing.
+
+The acquisition FIFO
+--------------------
+
+Each side of the FIFO asserted the other side's reset synchronizer asynchronously. An
+acquisition reset alone cleared the entry words through the write side's tree and the read
+pointers through the read side's, at times unrelated to ``clk_core``, and the pairing samples the
+FIFO's outputs at every ``clk_core`` edge. An edge between the two clears could take a cleared
+second beat. A core reset alone cleared ``acq_ready`` between two ``clk_acq`` edges.
+
+Each side now learns of the other's reset through synchronizers of its own clock:
+
+* ``rst_core_n`` is sampled on ``clk_acq`` (``u_fifo.u_rd_port_sync``) and lowers ``acq_ready``
+  on a ``clk_acq`` edge, within three ``clk_acq`` periods of the fall;
+* the write side's reset reaches the read side through two ``clk_core`` stages
+  (``u_fifo.u_wr_reset_sync``), so the read side resets on a ``clk_core`` edge;
+* the write pointer is reset only by the read side's running flag once it has crossed to
+  ``clk_acq``, and the read side starts only after a three-stage echo of that flag, one stage more
+  than the write pointer's synchronizer, so the reader never sees the pointer jump;
+* the entry words have no reset.
+
+The crossing entries of the top's sign-off configuration name the new synchronizers, and
+``constraints/turmerica_bf/resets.sdc`` and ``crossings.sdc`` bound their wires to one core cycle.
+The reset entry for the old notifications between the two sides is gone.
+
+Runs
+----
+
+The locked testbench checks both valids at every ``clk_core`` edge while ``rst_bus_n`` is low and
+``acq_ready`` against ``clk_acq`` edges. The FIFO has a new assertion
+(``read_side_on_core_edges``) that its read side holds from a falling ``clk_core`` edge to the next
+rising one outside test mode. To see both fail, the old RTL with the new assertion added was run
+in a worktree of ``5330fd5`` with the new testbench (``signoff run signoff/turmerica_bf.toml
+--only design,bench -j 4``):
+
+::
+
+  FAIL  bench        12 of 16 items passed, 40 s
+    fail run/test=registers,seed=3: BENCH FAIL at 1162918.071 ns: acq_ready changed to 0 0.252 ns after a clk_acq edge with rst_acq_n high
+    fail run/test=reset_core,seed=7: BENCH FAIL at 115277.253 ns: acq_ready changed to 0 49.658 ns after a clk_acq edge with rst_acq_n high
+    fail run/test=reset_bus,seed=8: BENCH FAIL at 379.659 ns: bvalid 1 or rvalid 1 high at clk_core edge 1 of the bus reset
+    fail run/test=reset_all,seed=10: BENCH FAIL at 131922.105 ns: bvalid 0 or rvalid 1 high at clk_core edge 5 of the bus reset
+
+  test=reset_all,seed=10:
+  [508446000] %Error: bf_acq_fifo.sv:153: Assertion failed in turmerica_bf_tb.dut.u_fifo.read_side_on_core_edges: 'assert' failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Old RTL, new testbench
+     - Repaired RTL (``5664fa9``)
+   * - bench runs
+     - 12 of 16
+     - 16 of 16
+   * - FIFO read side between ``clk_core`` edges (assertion)
+     - fires in ``test=reset_all``
+     - holds in every run
+   * - four-state reset check (``tests/four_state_reset.sh``)
+     - not run
+     - RESET XCHECK PASS
+   * - coverage, lines and branches
+     - not run
+     - pass (3 of 3)
+   * - mutants, all and control
+     - not run
+     - 27 of 30 and 18 of 20 (``runs/mutants.rst``)
