@@ -322,8 +322,8 @@ architecture is reviewed the same way and added here.
        the fifth ``clk_core`` edge after ``rst_bus_n`` fell, so a held response stayed valid for
        four edges of ARESETn against the AXI rule for a slave in reset.
      - serious
-     - A reset synchronizer of their own on ``rst_bus_n`` clears both valids as the port falls,
-       and they leave reset with the bus domain.
+     - A reset synchronizer of their own on ``rst_bus_n``, clocked by ``bus_clk``, masks both
+       valids from the fall of the port until the bus domain runs again.
      - ``test=reset_bus`` (responses held across the fall at random points of the cycle), checked
        at every ``clk_core`` edge of every bus reset
    * - 34

@@ -324,10 +324,11 @@ only by the synchronized bus reset, so the bus clock keeps running through a cor
 phase after a bus reset is known.
 
 AXI asks a slave to drive ``s_axi_bvalid`` and ``s_axi_rvalid`` low while ARESETn is low, and the
-sequencer reaches its register reset only at the fifth edge. So these two flops also take a reset
-synchronizer of their own on ``rst_bus_n``, which asserts with the port and releases two edges
-after it rises. The sequencer's reset releases later, so the valids leave reset with the rest of
-the bus domain.
+sequencer reaches its register reset only at the fifth edge. So both outputs are the valid
+registers masked by a reset synchronizer of their own on ``rst_bus_n``, which asserts with the
+port. It is clocked by ``bus_clk`` like the valid registers, so the outputs keep the two-cycle
+timing of the bus registers, and it releases at the second ``bus_clk`` edge after the bus domain
+leaves reset, before any response can be ready.
 
 The read side of the acquisition FIFO is part of the core domain and is reset with it. Each side
 learns of a reset of the other through a two-stage synchronizer. The write side samples

@@ -9,10 +9,19 @@ The response valids
 ``s_axi_bvalid`` and ``s_axi_rvalid`` were cleared only by the bus sequencer's register reset,
 which comes two synchronizer stages, a stop and a block after the fall of ``rst_bus_n``. A
 response held by the master therefore stayed valid at the first four ``clk_core`` edges of
-ARESETn, where AXI has a slave drive both valids low. The two flops now also take a reset
-synchronizer of their own on ``rst_bus_n`` (``u_reset.u_bus_response``, asynchronous assertion,
-release two edges after the rise). The sequencer's reset releases later, so the valids leave reset
-with the rest of the bus domain, and the ready outputs keep their timing.
+ARESETn, where AXI has a slave drive both valids low. Both outputs are now the valid registers
+masked by a reset synchronizer of their own on ``rst_bus_n`` (``u_axi.u_response_reset``,
+asynchronous assertion, release at the second ``bus_clk`` edge after the bus domain leaves reset).
+
+A first version reset the valid registers themselves from the AND of that synchronizer (on
+``clk_core``) and the sequencer's reset. It passed the bench, but in the gate-level runs of the
+partition, whose bench starts the top's RTL from random register values, every run hung: with the
+AND low from the first instant there was no falling edge, so the simulator never applied the
+reset, ``s_axi_rvalid`` came out of reset high and the bench waited for ever (0 of 24). A version
+with the mask on ``clk_core`` then gave -0.72 ns at the placement stage on ``s_axi_rvalid``,
+since a ``clk_core`` register into an AXI output has one core cycle where the bus registers have
+two. The mask on ``bus_clk`` keeps the valid registers' own reset as it was and gives the outputs
+the bus registers' timing.
 
 The acquisition FIFO
 --------------------

@@ -61,8 +61,8 @@ reason = "the core reset is sampled by two-stage synchronisers in assertion and 
 [[crossing]]
 scheme = "reset"
 from = ["rst_bus_n"]
-to = ["u_reset.u_bus_seq.u_sync.stage", "u_reset.u_bus_response.stage"]
-reason = "the bus reset is sampled by the bus reset sequencer's synchroniser in assertion and release, and asserts the response valids' reset synchroniser asynchronously (AXI has BVALID and RVALID low during reset), which releases on clk_core before the sequencer's reset"
+to = ["u_reset.u_bus_seq.u_sync.stage", "u_axi.u_response_reset.stage"]
+reason = "the bus reset is sampled by the bus reset sequencer's synchroniser in assertion and release, and asserts the response valids' reset synchroniser asynchronously (AXI has BVALID and RVALID low during reset), which masks both valids and releases on bus_clk once the bus domain runs again"
 
 [[crossing]]
 scheme = "reset"

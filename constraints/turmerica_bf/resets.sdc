@@ -13,11 +13,11 @@ if {$resets_synchronized} {
   set_false_path -hold -from [get_ports rst_bus_n] -to [get_pins u_reset.u_bus_seq.u_sync.stage*/D]
 
   # rst_bus_n also asserts the response valids' reset synchronizer asynchronously, which releases
-  # it on clk_core, and rst_core_n is sampled on clk_acq by the FIFO's write side. The same bound
+  # it on bus_clk, and rst_core_n is sampled on clk_acq by the FIFO's write side. The same bound
   # holds both wires to one core cycle.
   set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_bus_n] \
-    -to [get_pins u_reset.u_bus_response.stage*/RESET_B]
-  set_false_path -hold -from [get_ports rst_bus_n] -to [get_pins u_reset.u_bus_response.stage*/RESET_B]
+    -to [get_pins u_axi.u_response_reset.stage*/RESET_B]
+  set_false_path -hold -from [get_ports rst_bus_n] -to [get_pins u_axi.u_response_reset.stage*/RESET_B]
   set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n] \
     -to [get_pins u_fifo.u_rd_port_sync.stage*/D]
   set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_fifo.u_rd_port_sync.stage*/D]

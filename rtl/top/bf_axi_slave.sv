@@ -2,13 +2,14 @@
 // first, to the register file over a four-phase req/ack handshake. Every bus_clk edge is a
 // clk_core edge, so the handshake crosses without synchronizers and each path gets a full core
 // period. Ready stays low while either domain is down, and a transfer still waiting on the core
-// side when the core domain blocks ends with SLVERR. The response valids also clear as soon as
-// rst_bus_n falls (response_rst_n), as AXI asks of a slave during reset.
+// side when the core domain blocks ends with SLVERR. The response valids are also masked from the
+// fall of rst_bus_n on, as AXI asks of a slave during reset.
 
 module bf_axi_slave (
   input  logic        bus_clk,
   input  logic        bus_rst_n,
-  input  logic        response_rst_n,
+  input  logic        rst_port_n,
+  input  logic        test_mode,
   input  logic        bus_block,
   input  logic        bus_down,
   input  logic        core_block,
@@ -70,7 +71,9 @@ module bf_axi_slave (
   logic        ar_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
-  logic        valid_rst_n;
+  logic        bvalid;
+  logic        rvalid;
+  logic        response_rst_n;
 
   logic        aw_clk;
   logic        w_clk;
@@ -99,8 +102,8 @@ module bf_axi_slave (
   assign aw_held_next = (aw_held || aw_take) && !write_end;
   assign w_held_next  = (w_held || w_take) && !write_end;
   assign ar_held_next = (ar_held || ar_take) && !read_end;
-  assign bvalid_next  = (s_axi_bvalid && !s_axi_bready) || write_end;
-  assign rvalid_next  = (s_axi_rvalid && !s_axi_rready) || read_end;
+  assign bvalid_next  = (bvalid && !s_axi_bready) || write_end;
+  assign rvalid_next  = (rvalid && !s_axi_rready) || read_end;
 
   always_ff @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
@@ -110,6 +113,8 @@ module bf_axi_slave (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
+      bvalid        <= 1'b0;
+      rvalid        <= 1'b0;
       bresp_error   <= 1'b0;
       req           <= 1'b0;
       req_write     <= 1'b0;
@@ -120,6 +125,8 @@ module bf_axi_slave (
       s_axi_awready <= accept && !aw_held_next && !bvalid_next;
       s_axi_wready  <= accept && !w_held_next && !bvalid_next;
       s_axi_arready <= accept && !ar_held_next && !rvalid_next;
+      bvalid        <= bvalid_next;
+      rvalid        <= rvalid_next;
 
       if (write_end) begin
         bresp_error <= !write_good;
@@ -135,19 +142,18 @@ module bf_axi_slave (
   end
 
   // Response valids
-  // The port's own reset synchronizer asserts with rst_bus_n and releases first, so the
-  // sequencer's reset sets the release edge.
-  assign valid_rst_n = bus_rst_n & response_rst_n;
+  // The sequencer resets the valid registers only at the fifth edge of a bus reset, so a reset
+  // synchronizer on the port itself masks them from the fall of rst_bus_n on. It runs on bus_clk
+  // like the valid registers, so the outputs keep the bus registers' two-cycle timing.
+  bf_reset_sync u_response_reset (
+    .clk        (bus_clk),
+    .rst_n      (rst_port_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (response_rst_n)
+  );
 
-  always_ff @(posedge bus_clk or negedge valid_rst_n) begin
-    if (!valid_rst_n) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-    end else begin
-      s_axi_bvalid <= bvalid_next;
-      s_axi_rvalid <= rvalid_next;
-    end
-  end
+  assign s_axi_bvalid = bvalid && response_rst_n;
+  assign s_axi_rvalid = rvalid && response_rst_n;
 
   // Address and data holding
   bf_clock_gate u_gate_aw (

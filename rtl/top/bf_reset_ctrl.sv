@@ -10,8 +10,7 @@ module bf_reset_ctrl (
   output logic core_down,
   output logic bus_rst_n,
   output logic bus_block,
-  output logic bus_down,
-  output logic bus_response_rst_n
+  output logic bus_down
 );
 
   // A coefficient write started as core_down rises is acknowledged 18 cycles later at most
@@ -39,15 +38,6 @@ module bf_reset_ctrl (
     .rst_n      (bus_rst_n),
     .block      (bus_block),
     .down       (bus_down)
-  );
-
-  // AXI has the slave drive BVALID and RVALID low while ARESETn is low, so the two response
-  // valids are also cleared straight from the port rather than after the sequencer's stages
-  bf_reset_sync u_bus_response (
-    .clk        (clk_core),
-    .rst_n      (rst_bus_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (bus_response_rst_n)
   );
 
 endmodule

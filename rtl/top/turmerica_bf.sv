@@ -43,7 +43,6 @@ module turmerica_bf (
   logic         bus_rst_n;
   logic         bus_block;
   logic         bus_down;
-  logic         bus_response_rst_n;
   logic         bus_clk;
 
   // Bus to register file
@@ -119,8 +118,7 @@ module turmerica_bf (
     .core_down  (core_down),
     .bus_rst_n  (bus_rst_n),
     .bus_block  (bus_block),
-    .bus_down   (bus_down),
-    .bus_response_rst_n (bus_response_rst_n)
+    .bus_down   (bus_down)
   );
 
   bf_bus_clock u_bus_clock (
@@ -134,7 +132,8 @@ module turmerica_bf (
   bf_axi_slave u_axi (
     .bus_clk         (bus_clk),
     .bus_rst_n       (bus_rst_n),
-    .response_rst_n  (bus_response_rst_n),
+    .rst_port_n      (rst_bus_n),
+    .test_mode       (test_mode),
     .bus_block       (bus_block),
     .bus_down        (bus_down),
     .core_block      (core_block),
