@@ -124,7 +124,7 @@ set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_output_pin Q
 set clock_gate_master sg13g2_slgcp_1
-set synchronizer_first_stages {*_sync.stage* *_echo.stage* *_reset.stage[[]0[]]* *_response.stage[[]0[]]*}
+set synchronizer_first_stages {*_sync.stage* *_echo.stage* *_reset.stage[[]0[]]*}
 
 # Placement
 # The cross is filled evenly to about the utilization after repair, so the target density only
@@ -133,10 +133,10 @@ set place_density 0.50
 # The fenced pass runs without timing, because the resizer's buffering inside it stops on fenced
 # nets (RSZ-2008). The free pass that follows is timing driven.
 set global_place_options {}
-# The free pass stops at an overflow of 0.15. Its timing-driven and routability inflation (+9.3%
-# on the reset crossing repair's netlist) leaves the cross too little room to reach 0.1: the
-# overflow stayed at 0.139 for 2,000 iterations until the placer diverged (GPL-0305). Detailed
-# placement takes the rest.
+# The free pass stops at an overflow of 0.15. With its timing-driven and routability inflation
+# (+10.4% on the reset crossing repair's netlist) the cross has almost no room left at 0.50, and
+# the overflow can stay at 0.14 until the placer diverges (GPL-0305), as it did in two of three
+# runs. A target density of 0.55 diverged as well.
 set free_place_options {-timing_driven -routability_driven -overflow 0.15}
 set slew_margin 20
 set cap_margin 20
