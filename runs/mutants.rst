@@ -238,16 +238,17 @@ register file is caught by ``test=bist``. Mutant 28 is a new survivor:
 
 ::
 
-  PASS  mutants      2 of 2 items passed, 683 s
+  PASS  mutants      2 of 2 items passed, 1132 s
   note: survivor 13 (all): rtl/top/bf_crossbar.sv:130: u_engine.u_crossbar.ovf_mode is never reset
-  note: survivor 28 (all): rtl/lib/bf_reset_sync.sv:21: u_engine.u_map0.test_mode stuck at 0 as the
-        condition of 'test_mode ? rst_n : stage[1]', in the logic of u_fifo.u_wr_reset.rst_sync_n
+  note: survivor 28 (all): rtl/lib/bf_reset_sync.sv:21: u_axi.u_response_reset.test_mode stuck at 0 as
+        the condition of 'test_mode ? rst_n : stage[1]', in the logic of u_fifo.u_wr_reset.rst_sync_n
   note: survivor 29 (all): bit 34 of 'x ^ y' stuck at 1 in 'not', in the logic of ...
-  note: survivor 92 (control): ...
-  note: survivor 93 (control): ...
+  note: survivor 93 (control): rtl/top/bf_map.sv:68: ... (92 before the repair)
+  note: survivor 94 (control): rtl/fir/fir_sequencer.sv:146: ... (93 before the repair)
 
-The run was ``signoff run signoff/turmerica_bf.toml --only lock,design,bench,coverage,mutants -j 5``
-on commit ``5664fa9`` and gave 27 of 30 and 18 of 20, as before. Mutant 28 makes the write side's
+The run was ``signoff run signoff/turmerica_bf.toml --only lock,design,bench,coverage,mutants -j 3``
+on commit ``27d9894`` and gave 27 of 30 and 18 of 20, as before. The control draw moved by one
+number, and its two survivors are the two of before. Mutant 28 makes the write side's
 reset synchronizer keep its two release stages in test mode. Only ``acq_ready`` takes that reset,
 and in test mode either reset port also resets the FIFO's read side, whose running flag must then
 cross to ``clk_acq`` and back before ``acq_ready`` can rise. That handshake takes at least two

@@ -73,7 +73,7 @@ in a worktree of ``5330fd5`` with the new testbench (``signoff run signoff/turme
 
    * - Check
      - Old RTL, new testbench
-     - Repaired RTL (``5664fa9``)
+     - Repaired RTL (``27d9894``)
    * - bench runs
      - 12 of 16
      - 16 of 16
@@ -89,3 +89,38 @@ in a worktree of ``5330fd5`` with the new testbench (``signoff run signoff/turme
    * - mutants, all and control
      - not run
      - 27 of 30 and 18 of 20 (``runs/mutants.rst``)
+   * - partition gate-level runs (the top's RTL around each netlist)
+     - not run
+     - 24 of 24 (``signoff run signoff/mode_fir.toml --only gatesim``)
+
+Layout
+------
+
+The partition's RTL is unchanged. Its layout was rebuilt by the flow on ``main``, and the first
+sign-off run of it (``signoff run signoff/mode_fir.toml -j 3``), whose bench wraps the partition
+in the top's RTL, passed 29 groups and failed ``gatesim`` only, on the first version of the
+response valids. Its figures are those of its record to the last digit (45.1373 mW, setup
++0.512115 ns, hold +0.058388 ns, 315,493 um2 of cells, 1,095,180 um of wire), so the rebuilt layout
+is the one signed off before. ``gatesim`` then passed 24 of 24 on the final RTL in a run of its own.
+
+The top's placement needed three tries. The free placement pass with the default target
+diverged on two of three netlists (GPL-0305, the overflow at 0.139 for about 2,000 iterations,
+with +10.4% timing-driven and routability inflation and 759 fillers left at the density of 0.50).
+Stopped at an overflow of 0.15, it completed on the first netlist, but one multiplier of the
+recombination was split between the spine and the band (its product registers at x = 2,703 um
+against x = 1,625 um for its logic) and the clock tree stage read -1.048 ns. A free-pass target
+of 0.55 diverged slowly (overflow above 1.0 after 20,000 iterations). On the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Free pass
+     - Setup WNS at placement (ideal clocks)
+     - TNS
+   * - stopped at 0.15, routability driven (kept)
+     - +0.131 ns
+     - 0
+   * - converged, no routability pass
+     - +0.161 ns
+     - 0
+
