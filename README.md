@@ -17,15 +17,18 @@ notes (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The RTL on `main` carries the reset crossing repair of commit `5664fa9`. `s_axi_bvalid` and
-`s_axi_rvalid` are now low at every `clk_core` edge at which `rst_bus_n` is low, and each side of
-the acquisition FIFO learns of a reset of the other side through synchronizers of its own clock,
-so the FIFO's read side changes only at `clk_core` edges and `acq_ready` only at `clk_acq` edges
-(`runs/reset_crossings.rst`). The partition's RTL is unchanged. On this RTL the top's bench
-passes 16 of 16 runs, coverage and mutants meet their bars (27 of 30 and 18 of 20) and the
-four-state reset check passes; the gate-level runs need the new layout and have not been run.
-The top's layout of this RTL is being built by the flow on `main` and is not yet signed off, so
-release 1.2, built from the RTL before the repair, is the last signed-off state.
+The RTL on `main` carries the reset crossing repair (commits `5664fa9` and `27d9894`).
+`s_axi_bvalid` and `s_axi_rvalid` are low at every `clk_core` edge at which `rst_bus_n` is low, and
+each side of the acquisition FIFO learns of a reset of the other side through synchronizers of its
+own clock, so the FIFO's read side changes only at `clk_core` edges and `acq_ready` only at
+`clk_acq` edges (`runs/reset_crossings.rst`). The partition's RTL is unchanged. On this RTL the
+top's bench passes 16 of 16 runs, coverage and mutants meet their bars (27 of 30 and 18 of 20),
+the four-state reset check passes, and the partition's gate-level runs, whose bench wraps each
+partition netlist in the top's RTL, pass 24 of 24. The partition's layout, rebuilt by the flow on
+`main`, gives its recorded sign-off figures to the last digit. The top's layout of this RTL is
+being built by the flow on `main` and is not signed off, so the top's gate-level runs, crossing
+check and own checks have not run on it, and release 1.2, built from the RTL before the repair, is
+the last signed-off state.
 
 Release 1.2 is signed off at both levels. On its layouts, which the flow of `06bd73a` builds, the
 partition `mode_fir` is **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
@@ -100,8 +103,10 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
 
 ## What is open
 
-- The top's layout of the reset crossing repair (`5664fa9`) is not yet built to the end or signed
-  off, and its gate-level runs, crossing check and own checks have not run on it.
+- The top's layout of the reset crossing repair (`27d9894`) is not yet built to the end or signed
+  off, and its gate-level runs, crossing check and own checks have not run on it. Its free
+  placement pass now stops at an overflow of 0.15, because with the default target it diverged on
+  two of three netlists (`runs/reset_crossings.rst`).
 - The top's clock at slow: skew 0.727 ns over its registers against the plan's 0.5, and insertion
   3.595 to 4.322 ns (bus_clk 3.935 to 4.044 ns) against 4.0 ns; both pass at fast. The smaller
   cross put every branch about 0.4 ns later than release 1.1's; signoff/pending gives the
@@ -161,7 +166,7 @@ holds. Check one out with `git checkout COMMIT`.
 
 | release | commit | holds | sign-off record | clean-build record |
 |---|---|---|---|---|
-| RTL freeze | `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5` | the RTL of releases 1.0 to 1.2; the reset crossing repair (`5664fa9`) is the one later change under `rtl/` | those of 1.0 and 1.1, which are built from this RTL | those of 1.0 and 1.1 |
+| RTL freeze | `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5` | the RTL of releases 1.0 to 1.2; the reset crossing repair (`5664fa9`, `27d9894`) is the one later change under `rtl/` | those of 1.0 and 1.1, which are built from this RTL | those of 1.0 and 1.1 |
 | 1.0 | `f890c3393582ab39d208a6afc8b4e1bc612356a9` | both levels signed off (SIGNOFF PASS), the hand-off set of `make handoff` with its IR and EM reports, the integration notes; the top's skew at slow (0.766 ns) listed | `runs/signoff_rebuild.rst` | `runs/clean_build.rst`, first section: `make signoff` of `cfd859ff3c288cd398de68c7ef939c6a84adec65`, which differs from 1.0 only in the README, `runs/`, the build comparison and the CI step list |
 | 1.1 | `7fbf57abf389ab8f1cea37bd1e353faf0093243a` | 1.0 with the repair per corner in the top's flow: the partition byte for byte that of 1.0; the top with 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, setup +0.064 ns (118 ps less) and hold +0.047 ns (13 ps more); the top's skew at slow (0.773 ns) listed | `runs/signoff_repair.rst` (flow of `cd18dac6ae618228ceb8d96fec365ae93b60d879`) | `runs/clean_build.rst`, last section: the build targets of `make signoff` on a clone of `0a332fbee7b4708dd2873df919fde3c21abf5dbd` fast-forwarded to `f4497e5`, layouts byte for byte those signed off; its sign-off steps were not run there |
 | 1.2 | `5310b0c317f53629ec124a093151d5d4a1995b3f` | 1.1's partition byte for byte; the top on the 3,144.96 x 2,097.90 um outline (3.1% less die area), setup +0.112 ns and hold +0.055 ns in every mode; hand-off views with tables over input and clock transition and a shift-mode set at both levels; each partition copy's own power in the merged grid; the top's clock skew (0.727 ns) and insertion (up to 4.322 ns) at slow listed | `runs/signoff_area.rst` (flow of `06bd73a3a202e3f47f8930d7bdd7f3b4da1892d7`) | `runs/clean_build.rst`, last section: `make signoff` of this commit from a fresh clone, SIGNOFF PASS at both levels, every layout from the routed stage on and the hand-off set byte for byte those signed off; only the listed `check-clock-top` failed |
@@ -173,7 +178,7 @@ which are not in the repository as it is handed over. The commits above replace 
 
 The RTL was frozen at commit `f8782c2b3128aa0872a88dd9fe0c50472dacbaa5`. From there an RTL change
 needs a reason from a report, a review or a failing test. The one change since is the reset
-crossing repair of commit `5664fa9` in the top's reset control, AXI slave and acquisition FIFO,
+crossing repair of commits `5664fa9` and `27d9894` in the top's reset control, AXI slave and acquisition FIFO,
 for the testbench's checks of the response valids during ARESETn and of `acq_ready` against
 `clk_acq` edges (`runs/reset_crossings.rst`).
 
