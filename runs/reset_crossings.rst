@@ -101,7 +101,9 @@ sign-off run of it (``signoff run signoff/mode_fir.toml -j 3``), whose bench wra
 in the top's RTL, passed 29 groups and failed ``gatesim`` only, on the first version of the
 response valids. Its figures are those of its record to the last digit (45.1373 mW, setup
 +0.512115 ns, hold +0.058388 ns, 315,493 um2 of cells, 1,095,180 um of wire), so the rebuilt layout
-is the one signed off before. ``gatesim`` then passed 24 of 24 on the final RTL in a run of its own.
+is the one signed off before. ``gatesim`` then passed 24 of 24 on the final RTL in a run of its own,
+and a second full run on the final RTL (``signoff run signoff/mode_fir.toml -j 3``; its ``record`` group was not applicable with ``--out``) gave
+SIGNOFF PASS with 29 groups.
 
 The top's placement needed three tries. The free placement pass with the default target
 diverged on two of three netlists (GPL-0305, the overflow at 0.139 for about 2,000 iterations,
@@ -124,3 +126,38 @@ of 0.55 diverged slowly (overflow above 1.0 after 20,000 iterations). On the fin
      - +0.161 ns
      - 0
 
+
+The build then went on at 12 threads (``make top-gds handoff``) from that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow
+     - Hold WNS, slow / fast
+     - Note
+   * - placement, ideal clocks
+     - +0.131 ns
+     - 
+     - TNS 0
+   * - clock tree, after repair
+     - -0.208 ns (TNS -0.884 ns)
+     - +0.067 / +0.049 ns
+     - worst on the partitions' ``rst_core_n`` pins
+   * - global route, after repair
+     - -0.013 ns
+     - +0.057 / +0.013 ns
+     - 
+   * - detailed route
+     - 
+     - 
+     - 7 violations left at the end of the router's passes, 0 antenna violations
+   * - first repair round (``5_3_eco``), estimated before its routing
+     - +0.061 ns
+     - +0.091 / +0.021 ns
+     - 
+
+The remaining repair rounds, the final stage, the GDS, the hand-off views and the top's sign-off
+had not run when this record was written. The second setup round is the one that stopped on
+congested route guides (DRT-0352) on the power recovery flow; the flow on ``main`` now writes those
+guides again unmarked and logs them, which no run has tried yet.

@@ -26,9 +26,12 @@ top's bench passes 16 of 16 runs, coverage and mutants meet their bars (27 of 30
 the four-state reset check passes, and the partition's gate-level runs, whose bench wraps each
 partition netlist in the top's RTL, pass 24 of 24. The partition's layout, rebuilt by the flow on
 `main`, gives its recorded sign-off figures to the last digit. The top's layout of this RTL is
-being built by the flow on `main` and is not signed off, so the top's gate-level runs, crossing
-check and own checks have not run on it, and release 1.2, built from the RTL before the repair, is
-the last signed-off state.
+being built by the flow on `main` and is not signed off. Its build reached detailed routing and
+its first repair round (setup +0.061 ns at slow, hold +0.021 ns at fast, estimated before that
+round's routing; `runs/reset_crossings.rst`), but no GDS, hand-off set or top sign-off exists for
+it, so the top's gate-level runs, crossing check and own checks have not run on it. The
+partition's sign-off on the final RTL is SIGNOFF PASS (29 groups). Release 1.2, built from the
+RTL before the repair, is the last signed-off state of the top.
 
 Release 1.2 is signed off at both levels. On its layouts, which the flow of `06bd73a` builds, the
 partition `mode_fir` is **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
