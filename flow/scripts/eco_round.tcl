@@ -12,6 +12,8 @@
 # shift constraints, which also time the paths of test mode; the repair constraints time the
 # functional paths with each corner's own latency (constraints/turmerica_bf/repair.sdc).
 source flow/scripts/common.tcl
+# Congested guides are written again unmarked before each detailed route (DRT-0352).
+source flow/scripts/guides.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set repair $::env(ECO_REPAIR)
@@ -139,38 +141,6 @@ if {$route && $unwired > 0} {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${to}_congestion.rpt
-
-# Congested guides
-# The incremental route still marks the guides in its overflowing cells as congested after
-# -allow_congestion, and the detailed router then stops on them (DRT-0352). We list them and
-# write them again unmarked, as -allow_congestion does for a full global route, and leave the
-# overflow to the detailed router, whose violations the stage reports.
-set congested 0
-foreach net [$block getNets] {
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  if {[lsearch -index 3 $guides 1] < 0} {
-    continue
-  }
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer box is_congested to_term jumper
-    if {$is_congested} {
-      incr congested
-      if {$congested <= 20} {
-        puts "$to: congested guide of [$net getName] on [$layer getName] at\
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      }
-    }
-    set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
-    $copy setIsConnectedToTerm $to_term
-    $copy setIsJumper $jumper
-  }
-}
-puts "$to: congested guides $congested"
 
 if {$route && $unwired > 0} {
   set route_options [list -output_drc $build_dir/reports/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1]

@@ -11,6 +11,8 @@
 # writes ECO_TO. A violation that no size of its family mends stops it, unless it lies within the
 # Liberty limit itself and only the margin is missed.
 source flow/scripts/common.tcl
+# Congested guides are written again unmarked before each detailed route (DRT-0352).
+source flow/scripts/guides.tcl
 # Repair constraints: the level's own where its flow constraints time a corner with another's latency
 set repair_constraints [expr {[info exists repair_sdc_file] ? $repair_sdc_file : $sdc_file}]
 set from $::env(ECO_FROM)

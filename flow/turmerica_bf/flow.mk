@@ -97,8 +97,9 @@ top-eco: top-route
 	  $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_2_route $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/logs/5_3_eco.log \
-	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/route_eco.tcl -- \
-	  env ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/route_eco.tcl
+	  $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/route_eco.tcl \
+	  flow/turmerica_bf/route_eco.tcl flow/scripts/guides.tcl -- \
+	  env ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/turmerica_bf/route_eco.tcl
 
 # Later ECO rounds estimate the nets that they change at 1.3 times their wire parasitics, the
 # ratio that the second round's changed nets over 150 fF showed once routed (1.1 to 1.6).
@@ -115,11 +116,11 @@ top-eco2: top-eco
 	  $(TOP_BUILD)/5_3_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_3_eco $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_4_hold.odb $(TOP_BUILD)/logs/5_4_hold.log \
-	  $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_3_eco ECO_TO=5_4_hold ECO_SPEF=5_3_eco ECO_SDC=constraints/turmerica_bf/shift.sdc ECO_REPAIR=hold ECO_HOLD_MARGIN=0.05 \
 	  $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/logs/5_4_eco.log \
-	  $(TOP_BUILD)/5_4_hold.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  $(TOP_BUILD)/5_4_hold.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_4_hold ECO_TO=5_4_eco ECO_SPEF=5_3_eco ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
 	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
@@ -129,7 +130,7 @@ top-eco3: top-eco2
 	  $(TOP_BUILD)/5_4_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_4_eco $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/logs/5_5_eco.log \
-	  $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_SPEF=5_4_eco ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
 	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
@@ -141,7 +142,7 @@ top-eco4: top-eco3
 	  $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_5_eco $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_6_slew.odb $(TOP_BUILD)/logs/5_6_slew.log \
-	  $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/slew_eco.tcl -- \
+	  $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/slew_eco.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_5_eco ECO_TO=5_6_slew ECO_SPEF=5_5_eco ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/slew_eco.tcl
 
 # Last hold round: the shift constraints' hold margin of 0.05 ns came out of routing as 0.046 to
@@ -152,7 +153,7 @@ top-eco5: top-eco4
 	  $(TOP_BUILD)/5_6_slew.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_6_slew $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/logs/5_7_hold.log \
-	  $(TOP_BUILD)/5_6_slew.odb $(TOP_BUILD)/5_6_slew.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  $(TOP_BUILD)/5_6_slew.odb $(TOP_BUILD)/5_6_slew.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_6_slew ECO_TO=5_7_hold ECO_SPEF=5_6_slew ECO_REPAIR=hold \
 	  ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
@@ -163,7 +164,7 @@ top-eco6: top-eco5
 	  $(TOP_BUILD)/5_7_hold.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
 	  env EXTRACT_STAGE=5_7_hold $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(TOP_STAGE) $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/logs/5_8_eco.log \
-	  $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/5_7_hold.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl -- \
+	  $(TOP_BUILD)/5_7_hold.odb $(TOP_BUILD)/5_7_hold.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_7_hold ECO_TO=5_8_eco ECO_SPEF=5_7_hold ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
 	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
