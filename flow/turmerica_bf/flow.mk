@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	LOG_DIR=$(TOP_BUILD)/synth/logs REPORTS_DIR=$(TOP_BUILD)/synth/reports OBJECTS_DIR=$(TOP_BUILD)/synth/objects
 
 .PHONY: top-synth top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
-	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-report top-final-report top-clock-report top-image \
+	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-final top-gds top-report top-final-report top-clock-report top-image \
 	top-clean
 
 # Synthesis
@@ -168,10 +168,24 @@ top-eco6: top-eco5
 	  env ECO_FROM=5_7_hold ECO_TO=5_8_eco ECO_SPEF=5_7_hold ECO_REPAIR=setup ECO_ROUTE=1 ECO_ESTIMATE_SCALE=$(TOP_ECO_SCALE) \
 	  ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/eco_round.tcl
 
-top-final: top-eco6
+# Wire and fanout ECO after the last setup round (see flow/scripts/wire_eco.tcl): that round left
+# two buffers with a fanout of 9 against Liberty's 8, each with an antenna diode that its own
+# antenna repair added, and the host's table read path at +0.091 ns at slow behind a one-drive
+# NAND3 that drives 0.147 pF across the table.
+top-eco7: top-eco6
+	@$(TOP_STAGE) $(TOP_BUILD)/5_8_eco.spef $(TOP_BUILD)/logs/5_8_extract.log \
+	  $(TOP_BUILD)/5_8_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_8_eco $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_9_wire.odb $(TOP_BUILD)/logs/5_9_wire.log \
+	  $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_8_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/wire_eco.tcl \
+	  flow/scripts/guides.tcl -- \
+	  env ECO_FROM=5_8_eco ECO_TO=5_9_wire ECO_SPEF=5_8_eco WIRE_ECO_MARGIN=0.1 WIRE_ECO_CAP=0.1 \
+	  WIRE_ECO_BUFFER=sg13g2_buf_4 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/wire_eco.tcl
+
+top-final: top-eco7
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_8_eco.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
-	  env FINAL_FROM=5_8_eco $(TOP_OPENROAD) flow/scripts/final.tcl
+	  $(TOP_BUILD)/5_9_wire.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
+	  env FINAL_FROM=5_9_wire $(TOP_OPENROAD) flow/scripts/final.tcl
 
 # Layout
 # The partition enters as its own GDS. KLayout finds the LEFs of a DEF relative to the DEF's
