@@ -44,7 +44,7 @@ reason = "no register has a field in bits 23:20 or 31:30 (the register map leave
 # Clock domain crossings: the acquisition FIFO between clk_acq and clk_core, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[2]", "u_fifo.rd_running", "u_fifo.u_rd_running_sync.stage[1]", "u_fifo.u_wr_reset.stage[1]"]
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[2]", "u_fifo.rd_running", "u_fifo.u_rd_running_sync.q", "u_fifo.u_wr_reset.stage[1]"]
 reason = "the FIFO's Gray-coded pointers, each bit into a two-stage synchroniser of the other clock (synthesis shares the read pointer's top bit, rd_count[2], with the Gray code's top bit); the reset handshake between the two sides: rd_running, which holds the write pointer in reset on clk_acq while the read side is stopped, its copy on clk_acq coming back through three clk_core stages before the read side starts, and the write side's reset into a two-stage clk_core synchroniser that resets the read side on a clk_core edge"
 
 [[crossing]]

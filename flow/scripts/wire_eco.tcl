@@ -12,6 +12,8 @@
 #   it. The loads over the limit, and one more, those with the most setup slack at slow, get a
 #   buffer of their own, placed among them. An antenna diode counts as a load, and stays where it is:
 #   the antenna repair of an earlier round adds them after that round's fanout repair.
+# - A partition's clock pin over the transition limit of the partition's hand-off views, behind a
+#   clock tree buffer of the top: the buffer is sized up.
 # The stage reads a routed stage (ECO_FROM) with its extraction (ECO_SPEF) and writes ECO_TO. Only
 # the new buffers move at legalisation, and only the changed nets are routed again.
 source flow/scripts/common.tcl
@@ -86,9 +88,6 @@ if {[regexp {max fanout} $fanout_report] && [dict size $fanout_targets] == 0} {
   error "$to: fanout violations reported but none read:\n$fanout_report"
 }
 puts "$to: [dict size $fanout_targets] nets over their fanout limit"
-if {[dict size $targets] + [dict size $fanout_targets] == 0} {
-  error "$to: nothing to mend: no long net on a path under $margin ns and no net over the fanout limit"
-}
 
 # Buffers
 set masters [dict create]
@@ -132,6 +131,40 @@ dict for {net_name moved} $fanout_targets {
   puts [format "%s: buffer wire_eco_buf%d on %s for %s at %.1f %.1f" $to $index $net_name [join $names ", "] $x $y]
   incr index
 }
+# Clock pins of the hardened partitions
+# The partition's hand-off views limit its clock pin to WIRE_ECO_CLOCK_LIMIT ns of transition,
+# which the flow's own views do not carry. The driver of every partition clock pin over
+# WIRE_ECO_CLOCK_SLEW ns at slow is sized up within its family until the pin is under it.
+set clock_slew $::env(WIRE_ECO_CLOCK_SLEW)
+set clock_pin $::env(WIRE_ECO_CLOCK_PIN)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm $clock_pin] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/$clock_pin"]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  while {[set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]] > $clock_slew} {
+    set name [get_property $cell ref_name]
+    if {![regexp {^(.*_)(\d+)$} $name -> family size]} {
+      error "$to: [get_full_name $pin] at $slew ns, driven by $name, which has no size to grow"
+    }
+    set bigger ""
+    foreach next {2 4 8 16} {
+      if {$next > $size && [get_lib_cells -quiet */$family$next] ne ""} {
+        set bigger $family$next
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      error "$to: [get_full_name $pin] at $slew ns, driven by $name, the largest of its family"
+    }
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    puts [format "%s: %s at %.3f ns: %s %s -> %s" $to [get_full_name $pin] $slew [get_full_name $cell] $name $bigger]
+  }
+  puts [format "%s: %s at %.3f ns" $to [get_full_name $pin] $slew]
+}
+
 report_corners "$to buffered"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -145,7 +178,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "$to: added [llength $changed] cells"
+puts "$to: added or resized [llength $changed] cells"
+if {[llength $changed] == 0} {
+  error "$to: nothing to mend: no long net on a path under $margin ns, no net over its fanout limit and no partition clock pin over $clock_slew ns"
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

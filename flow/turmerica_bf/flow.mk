@@ -171,7 +171,9 @@ top-eco6: top-eco5
 # Wire and fanout ECO after the last setup round (see flow/scripts/wire_eco.tcl): that round left
 # two buffers with a fanout of 9 against Liberty's 8, each with an antenna diode that its own
 # antenna repair added, and the host's table read path at +0.091 ns at slow behind a one-drive
-# NAND3 that drives 0.147 pF across the table.
+# NAND3 that drives 0.147 pF across the table. Sign-off then read 0.22 ns of transition at the
+# clock pins of u_fir0 and u_fir1 (one sg13g2_buf_4 of the tree drives both) against the 0.2 ns
+# of the partition's hand-off views, so the stage also sizes up such drivers, to 0.18 ns (the one buffer to sg13g2_buf_8: 0.123 ns).
 top-eco7: top-eco6
 	@$(TOP_STAGE) $(TOP_BUILD)/5_8_eco.spef $(TOP_BUILD)/logs/5_8_extract.log \
 	  $(TOP_BUILD)/5_8_eco.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
@@ -180,7 +182,7 @@ top-eco7: top-eco6
 	  $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_8_eco.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/wire_eco.tcl \
 	  flow/scripts/guides.tcl -- \
 	  env ECO_FROM=5_8_eco ECO_TO=5_9_wire ECO_SPEF=5_8_eco WIRE_ECO_MARGIN=0.1 WIRE_ECO_CAP=0.1 \
-	  WIRE_ECO_BUFFER=sg13g2_buf_4 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/wire_eco.tcl
+	  WIRE_ECO_BUFFER=sg13g2_buf_4 WIRE_ECO_CLOCK_PIN=clk_core WIRE_ECO_CLOCK_SLEW=0.18 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/wire_eco.tcl
 
 top-final: top-eco7
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
