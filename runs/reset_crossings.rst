@@ -156,8 +156,79 @@ The build then went on at 12 threads (``make top-gds handoff``) from that placem
      - +0.061 ns
      - +0.091 / +0.021 ns
      - 
+   * - first repair round, routed (stopped, then run again)
+     - 
+     - 
+     - stopped at DRT-0352 in the detailed route after its antenna repair (7 diodes); with
+       ``flow/scripts/guides.tcl`` (``c6c9953``) 213 congested guides on 6 nets were written again
+       unmarked and the round routed: 88 cells changed, 2 violations left
+   * - hold round (``5_4_hold``, shift constraints, 0.05 ns)
+     - 
+     - +0.124 / +0.051 ns
+     - 35 hold buffers
+   * - second setup round (``5_4_eco``), extracted before / estimated after its repair
+     - -0.637 / -1.445 ns
+     - 
+     - repair_design's fanout buffers on the table read path made the estimate worse; 35 cells,
+       2 violations left after routing
+   * - third setup round (``5_5_eco``), extracted before / estimated after
+     - -0.188 / -0.448 ns
+     - 
+     - 90 cells, 2 violations left after routing
+   * - slew ECO (``5_6_slew``), extracted before
+     - -0.076 ns
+     - +0.117 / +0.038 ns
+     - 1 cell resized, 1 violation left after routing
+   * - last hold round (``5_7_hold``, 0.065 ns), extracted before
+     - -0.070 ns
+     - +0.133 / +0.065 ns after repair
+     - 59 cells, 0 violations after routing
+   * - last setup round (``5_8_eco``), extracted before / estimated after
+     - -0.074 / +0.022 ns
+     - 
+     - 13 cells, 0 violations after routing; extracted +0.089 ns, but two buffers at a fanout
+       of 9 against 8
+   * - wire and fanout ECO (``5_9_wire``, ``e50e044``)
+     - +0.087 ns (final, extracted)
+     - 
+     - 3 buffers: one after the table read NAND3 that drove 0.147 pF, two taking loads of the
+       fanout-9 nets (scan enables of clock gates); 0 violations after routing, 0 antenna nets,
+       no slew, capacitance or fanout miss
+   * - wire and fanout ECO with the clock pin sizing (``5_9_wire``, ``46130b9``)
+     - +0.096 ns (final, extracted)
+     - 
+     - the same 3 buffers, and the tree buffer that drives the clock pins of ``u_fir0`` and
+       ``u_fir1`` sized from sg13g2_buf_4 to sg13g2_buf_8 (0.219 and 0.220 ns of transition there
+       at slow became 0.121 and 0.123 ns); 0 violations after routing
 
-The remaining repair rounds, the final stage, the GDS, the hand-off views and the top's sign-off
-had not run when this record was written. The second setup round is the one that stopped on
-congested route guides (DRT-0352) on the power recovery flow; the flow on ``main`` now writes those
-guides again unmarked and logs them, which no run has tried yet.
+The worst path through every round was the host's table read: ``u_regs.coef_addr`` through its
+buffer tree to the table's read multiplexer and back to ``u_engine.tbl_rdata``, with the capture
+register's clock 0.6 ns earlier than the launch register's. The stage logs are in the build folder
+(``logs/5_3_eco.log`` to ``logs/5_9_wire.log``, ``logs/6_final.log``); they are not committed.
+
+Sign-off of the top
+-------------------
+
+The first run (``signoff run signoff/turmerica_bf.toml -j 8 --record`` on the layout of the flow
+of ``e50e044``; excerpt in ``runs/reset_crossings/turmerica_bf_signoff_first.txt``) passed 28
+groups, LVS and DRC among them, and failed two:
+
+* ``crossings``: the synchroniser entry named ``u_fifo.u_rd_running_sync.stage[1]``, where
+  synthesis names the last stage ``q``; the entry now names ``u_fifo.u_rd_running_sync.q``
+  (``46130b9``), and ``signoff run --only crossings`` then passed 9 of 9;
+* ``electrical``: 0.219 and 0.220 ns of transition at the clock pins of ``u_fir0`` and ``u_fir1``
+  against the 0.2 ns of the partition's hand-off views; the wire ECO now sizes up their tree
+  buffer (table above).
+
+Its ``--record`` wrote the figures of a failing run into ``runs/signoff.csv``; they were taken
+back out, and the file keeps the last signed-off figures.
+
+The second run (``signoff run signoff/turmerica_bf.toml -j 10 --record``, layout of the flow of
+``46130b9``) was cut off before its end. By then ``crossings`` (9 of 9), ``electrical`` (28 of 28),
+``gatesim`` (24 of 24), ``clocks`` and ``sdc`` had passed, and ``slack`` had failed 6 of 57 items,
+with hold at -0.053 ns (setup +0.096 ns); DRC, LVS, IR, power, routing, mutants and the RTL checks
+had not reported. The partition's hand-off views give each clock-to-output arc by the transition
+at the clock pin (for ``flt_valid`` at fast, 0.024 ns later at 0.2 ns than at 0.1 ns), while the flow's
+views, by which every layout stage times the partitions, have one value. The flow on ``main``
+therefore ends with a hold round on the hand-off views (``5_10_hold``, 0.065 ns, repair
+constraints), ahead of fill.

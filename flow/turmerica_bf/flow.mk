@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	LOG_DIR=$(TOP_BUILD)/synth/logs REPORTS_DIR=$(TOP_BUILD)/synth/reports OBJECTS_DIR=$(TOP_BUILD)/synth/objects
 
 .PHONY: top-synth top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
-	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-final top-gds top-report top-final-report top-clock-report top-image \
+	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-final top-gds top-report top-final-report top-clock-report top-image \
 	top-clean
 
 # Synthesis
@@ -184,10 +184,36 @@ top-eco7: top-eco6
 	  env ECO_FROM=5_8_eco ECO_TO=5_9_wire ECO_SPEF=5_8_eco WIRE_ECO_MARGIN=0.1 WIRE_ECO_CAP=0.1 \
 	  WIRE_ECO_BUFFER=sg13g2_buf_4 WIRE_ECO_CLOCK_PIN=clk_core WIRE_ECO_CLOCK_SLEW=0.18 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/wire_eco.tcl
 
-top-final: top-eco7
+# Hold round on the partition's hand-off views: the stages above time the partitions by the flow's
+# views (write_timing_model), and sign-off by the hand-off views, whose clock-to-output and check
+# arcs follow the transition at the clock pin. Once the wire ECO had sized up the tree buffer at
+# the clock pins of u_fir0 and u_fir1, sign-off read hold -0.053 ns at fast. The round repairs hold
+# on these views, both corners with their own latency (the repair constraints), with the last hold
+# round's margin of 0.065 ns, and routes the changed nets.
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff_views
+top-eco8: top-eco7 fir-handoff-views
+	mkdir -p $(TOP_HANDOFF_VIEWS)
+	cp $(MODE_FIR_VIEWS)/mode_fir.lef $(TOP_HANDOFF_VIEWS)/mode_fir.lef.new
+	$(call replace_changed,$(TOP_HANDOFF_VIEWS)/mode_fir.lef)
+	for corner in slow typ fast; do \
+	  cp $(FIR_HANDOFF)/mode_fir_$$corner.lib $(TOP_HANDOFF_VIEWS)/mode_fir_$$corner.lib.new || exit 1; \
+	  $(call replace_changed,$(TOP_HANDOFF_VIEWS)/mode_fir_$$corner.lib); \
+	done
+	@$(TOP_STAGE) $(TOP_BUILD)/5_9_wire.spef $(TOP_BUILD)/logs/5_9_extract.log \
+	  $(TOP_BUILD)/5_9_wire.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_9_wire $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_10_hold.odb $(TOP_BUILD)/logs/5_10_hold.log \
+	  $(TOP_BUILD)/5_9_wire.odb $(TOP_BUILD)/5_9_wire.spef $(TOP_SDC) $(TOP_COMMON) flow/scripts/eco_round.tcl \
+	  flow/scripts/guides.tcl $(TOP_HANDOFF_VIEWS)/mode_fir.lef \
+	  $(foreach corner,slow typ fast,$(TOP_HANDOFF_VIEWS)/mode_fir_$(corner).lib) -- \
+	  env DESIGN=turmerica_bf MODE_FIR_VIEWS=$(TOP_HANDOFF_VIEWS) ECO_FROM=5_9_wire ECO_TO=5_10_hold ECO_SPEF=5_9_wire \
+	  ECO_REPAIR=hold ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_round.tcl
+
+top-final: top-eco8
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_9_wire.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
-	  env FINAL_FROM=5_9_wire $(TOP_OPENROAD) flow/scripts/final.tcl
+	  $(TOP_BUILD)/5_10_hold.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
+	  env FINAL_FROM=5_10_hold $(TOP_OPENROAD) flow/scripts/final.tcl
 
 # Layout
 # The partition enters as its own GDS. KLayout finds the LEFs of a DEF relative to the DEF's

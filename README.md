@@ -23,15 +23,24 @@ each side of the acquisition FIFO learns of a reset of the other side through sy
 own clock, so the FIFO's read side changes only at `clk_core` edges and `acq_ready` only at
 `clk_acq` edges (`runs/reset_crossings.rst`). The partition's RTL is unchanged. On this RTL the
 top's bench passes 16 of 16 runs, coverage and mutants meet their bars (27 of 30 and 18 of 20),
-the four-state reset check passes, and the partition's gate-level runs, whose bench wraps each
-partition netlist in the top's RTL, pass 24 of 24. The partition's layout, rebuilt by the flow on
-`main`, gives its recorded sign-off figures to the last digit. The top's layout of this RTL is
-being built by the flow on `main` and is not signed off. Its build reached detailed routing and
-its first repair round (setup +0.061 ns at slow, hold +0.021 ns at fast, estimated before that
-round's routing; `runs/reset_crossings.rst`), but no GDS, hand-off set or top sign-off exists for
-it, so the top's gate-level runs, crossing check and own checks have not run on it. The
-partition's sign-off on the final RTL is SIGNOFF PASS (29 groups). Release 1.2, built from the
-RTL before the repair, is the last signed-off state of the top.
+and the four-state reset check passes.
+
+The partition's layout that the flow on `main` builds is **SIGNOFF PASS** (`signoff run
+signoff/mode_fir.toml -j 4`, 30 groups, its `record` group finding the 17 figures of
+`runs/signoff.csv` unchanged: setup +0.512 ns, hold +0.058 ns, 45.14 mW), and its scan, layout,
+clock, views, trunk and current-density checks pass, all run on a build from an empty folder
+(`runs/reset_crossings.rst`). **The top of this RTL is not signed off yet.** Its layout is built to
+GDS by the flow on `main`, and two sign-off runs of it have been made. The first failed the
+crossings group, on a synchroniser entry that named the first stage of the read side's running
+flag where synthesis keeps the last, and the electrical group, on 0.22 ns of transition at the
+clock pins of `u_fir0` and `u_fir1` against the 0.2 ns of the partition's hand-off views; both are
+mended (`46130b9`), and in the second run every group that had finished passed but `slack`: hold
+at fast came out at -0.053 ns (setup +0.096 ns). The partitions' flow views do not follow the
+transition at the clock pin, the hand-off views that sign-off reads do, so the flow on `main` adds
+a hold round on the hand-off views after its last ECO stage (`5_10_hold`). That layout is being
+built and is not yet signed off; until it is, the top's gate-level runs and own checks on the new
+RTL stand as not run, and release 1.2, built from the RTL before the repair, is the last
+signed-off state of the top.
 
 Release 1.2 is signed off at both levels. On its layouts, which the flow of `06bd73a` builds, the
 partition `mode_fir` is **SIGNOFF PASS** and the top `turmerica_bf` is **SIGNOFF PASS** (LVS, DRC, the outline goals and
@@ -106,10 +115,11 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
 
 ## What is open
 
-- The top's layout of the reset crossing repair (`27d9894`) is not yet built to the end or signed
-  off, and its gate-level runs, crossing check and own checks have not run on it. Its free
-  placement pass now stops at an overflow of 0.15, because with the default target it diverged on
-  two of three netlists (`runs/reset_crossings.rst`).
+- The top's layout of the reset crossing repair is not signed off: its last sign-off run read hold
+  -0.053 ns at fast, and the flow's hold round on the partition's hand-off views that answers it
+  has not yet been run to a layout and a sign-off (`runs/reset_crossings.rst`). Its free placement
+  pass stops at an overflow of 0.15, because with the default target it diverged on two of three
+  netlists.
 - The top's clock at slow: skew 0.727 ns over its registers against the plan's 0.5, and insertion
   3.595 to 4.322 ns (bus_clk 3.935 to 4.044 ns) against 4.0 ns; both pass at fast. The smaller
   cross put every branch about 0.4 ns later than release 1.1's; signoff/pending gives the
@@ -155,11 +165,13 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
   fenced it reads +0.151 ns setup and +0.033 ns hold at slow after global routing, routes with 0
   violations, and reads +0.132 / +0.092 / +0.021 ns (setup slow, hold slow, hold fast) after its
   first repair round, with its registers at 3.249 to 3.894 ns at slow at the clock tree stage.
-  Its second repair round (112 nets to route) stops on congested route guides (DRT-0352), with
-  the routing stage's layer adjustments and with half of them, so the top is not yet at GDS or
-  signed off, and the 10% target (at most 218.84 mW) is not yet measured. Until both levels pass, release
-  1.2 is the signed-off state, and its layouts are those that the flow of `06bd73a` builds, not
-  the flow on `main`.
+  That was on the RTL before the reset crossing repair. The top's layout on the repaired RTL is
+  built by the same flow, whose ECO stages now write congested route guides again unmarked before
+  each detailed route (`flow/scripts/guides.tcl`; the second repair round had stopped on
+  DRT-0352), and its first sign-off run measured 218.68 mW against the 10% target of at most
+  218.84 mW; the top is not signed off on that layout (see the first item), so the target is not
+  met by a signed-off layout yet. Until both levels pass, release 1.2 is the signed-off state, and
+  its layouts are those that the flow of `06bd73a` builds, not the flow on `main`.
 - `signoff run --release` has not been run at either level, since the items above stay open.
 
 ## Releases
@@ -205,7 +217,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `make signoff` | both levels from their sources to GDS and the hand-off set, `signoff run` of each level and every own check below; the partition's sign-off and checks run beside the top's build |
 | `make model-test`, `make cases` | reference model self-checks, regenerate `tests/cases` |
 | `make fir-place`, `make fir-eco`, `make fir-final`, `make fir-gds`, `make fir-views` | partition to placement, the routed layout's timing ECO, fill and extraction, GDS, abstract and per-corner Liberty |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4`, `make top-final`, `make top-gds` | the same stages of the top, with two more ECO rounds and the slew ECO (12 threads by default, `TOP_THREADS`; the partition 6, `FIR_THREADS`; the thread count is part of each stage's stamp, so a run repeats at the same count) |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-eco`, `make top-eco2`, `make top-eco3` to `make top-eco8`, `make top-final`, `make top-gds` | the same stages of the top, with more ECO rounds: setup and hold rounds, the slew ECO, the wire and fanout ECO and the hold round on the partition's hand-off views (12 threads by default, `TOP_THREADS`; the partition 6, `FIR_THREADS`; the thread count is part of each stage's stamp, so a run repeats at the same count) |
 | `make scan-fir`, `make scan-top` | scan shift simulation through every chain of a final netlist |
 | `make check-layout-fir`, `make check-layout-top` | keep-out, utilization, pin sides and routing layers |
 | `make check-clock-fir`, `make check-clock-top`, `make fir-trunk`, `make top-trunk` | insertion delay, skew, SRAM clock lead, trunk width and spacing |
