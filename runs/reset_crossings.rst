@@ -232,3 +232,53 @@ at the clock pin (for ``flt_valid`` at fast, 0.024 ns later at 0.2 ns than at 0.
 views, by which every layout stage times the partitions, have one value. The flow on ``main``
 therefore ends with a hold round on the hand-off views (``5_10_hold``, 0.065 ns, repair
 constraints), ahead of fill.
+
+Build from an empty folder
+--------------------------
+
+The layouts above were then built again from an empty build folder on a new machine of the same
+kind, by the flow of ``781b227`` at its default thread counts (partition 6, top 12):
+``make fir-gds fir-views fir-handoff-views``, then ``make top-gds handoff`` with the partition's
+sign-off, the copies' power (``make copy-power``) and the partition's checks beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock time
+     - Result
+   * - partition, synthesis to GDS and both view sets
+     - 19:48 to 20:32 (44 min)
+     - 
+   * - ``signoff run signoff/mode_fir.toml -j 4 --out build/signoff/mode_fir``
+     - 4,429 s
+     - **SIGNOFF PASS** ``mode_fir``, 30 groups (not applicable: frozen, rebuilt, levels,
+       faults); its ``record`` group found the 17 figures of ``runs/signoff.csv`` unchanged
+       (45.137 mW, setup +0.51211 ns, hold +0.058388 ns)
+   * - ``make copy-power``
+     - to 23:08
+     - PASS: ``u_fir0`` to ``u_fir3`` 44.38, 44.37, 44.43 and 44.36 mW
+   * - ``make scan-fir``, ``check-layout-fir``, ``check-clock-fir``, ``check-views-fir``,
+       ``fir-trunk``, ``current-fir``
+     - 23:08 to 23:15
+     - all pass: 2 of 2 chains; utilization 53.3% at the floorplan, 56.1% final; skew 0.119 ns
+       at fast, SRAMs 0.419 to 0.424 ns ahead at fast; views within 2.3 ps; trunk; current density
+   * - top, synthesis to placement
+     - 20:32 to 20:49
+     - 
+   * - top, clock tree and global route
+     - 20:49 to 21:06
+     - setup -0.013 ns slow, hold +0.057 / +0.013 ns after repair, as in the table above
+   * - top, detailed route (``5_2_route``)
+     - 21:06 to 23:34 (2 h 28 min)
+     - one stretch of 29 minutes on a single worker (3 violations left in the first pass, 16
+       antenna nets repaired, then the second pass)
+   * - ``5_3_eco``, ``5_4_hold``
+     - 23:35 to 00:14
+     - the same figures as in the table above (88 cells; 37 cells, +0.124 / +0.051 ns)
+   * - each later routed ECO round
+     - about 35 minutes
+     - 
+
+Each routed ECO round of the top takes about 35 minutes, so from an empty folder the top reaches
+its last ECO stage about seven hours after the start, and ``make signoff`` takes more than eight.
