@@ -275,7 +275,7 @@ sign-off, the copies' power (``make copy-power``) and the partition's checks bes
        antenna nets repaired, then the second pass)
    * - ``5_3_eco``, ``5_4_hold``
      - 23:35 to 00:14
-     - the same figures as in the table above (88 cells; 37 cells, +0.124 / +0.051 ns)
+     - the same figures as in the table above (88 cells changed; 35 hold buffers, +0.124 / +0.051 ns)
    * - each later routed ECO round
      - about 35 minutes
      - 
