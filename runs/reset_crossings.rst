@@ -282,3 +282,10 @@ sign-off, the copies' power (``make copy-power``) and the partition's checks bes
 
 Each routed ECO round of the top takes about 35 minutes, so from an empty folder the top reaches
 its last ECO stage about seven hours after the start, and ``make signoff`` takes more than eight.
+
+The round's script and views were tried once on the saved ``5_4_hold.odb`` with the first round's
+extraction, without routing and outside the build's stages (``flow/scripts/eco_round.tcl`` with
+``MODE_FIR_VIEWS`` at the copied hand-off views, 3 threads): hold before the round +0.124 ns at
+slow and +0.051 ns at fast, the figures that the flow's views give there, and 58 hold buffers
+took it to +0.139 and +0.066 ns. At that stage the clock pins of ``u_fir0`` and ``u_fir1`` still
+had the smaller buffer, so the two view sets agreed; the round has not run on ``5_9_wire``.
