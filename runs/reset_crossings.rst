@@ -227,17 +227,41 @@ The second run (``signoff run signoff/turmerica_bf.toml -j 10 --record``, layout
 ``46130b9``) was cut off before its end. By then ``crossings`` (9 of 9), ``electrical`` (28 of 28),
 ``gatesim`` (24 of 24), ``clocks`` and ``sdc`` had passed, and ``slack`` had failed 6 of 57 items,
 with hold at -0.053 ns (setup +0.096 ns); DRC, LVS, IR, power, routing, mutants and the RTL checks
-had not reported. The partition's hand-off views give each clock-to-output arc by the transition
-at the clock pin (for ``flt_valid`` at fast, 0.024 ns later at 0.2 ns than at 0.1 ns), while the flow's
-views, by which every layout stage times the partitions, have one value. The flow on ``main``
-therefore ends with a hold round on the hand-off views (``5_10_hold``, 0.065 ns, repair
-constraints), ahead of fill.
+had not reported. The run's paths were lost with it.
+
+The sizing came after the last hold round (``5_7_hold``, 0.065 ns). A probe outside the build's
+stages repeated it on the saved ``5_4_eco.odb`` with that stage's extraction and the repair
+constraints (3 threads, no routing; it sized every partition clock driver that was an
+sg13g2_buf_4 to sg13g2_buf_8, three buffers where the wire ECO sizes one), once with the flow's
+partition views and once with the hand-off views that sign-off reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition views
+     - Hold at fast before / after the sizing
+     - Hold at slow
+   * - flow views (``write_timing_model``)
+     - +0.049 / +0.022 ns
+     - +0.128 ns
+   * - hand-off views
+     - +0.049 / +0.022 ns
+     - +0.128 ns
+
+The worst endpoint after the sizing is a scan path of the top
+(``u_engine.u_crossbar.gen_partition[0].value[7]`` into the SCD pin of
+``u_engine.u_mode_table.gen_entry[7].value[3]``). Both view sets give the same figures, so the two
+view sets do not explain the 0.073 ns between the flow's figure of about +0.02 ns and sign-off's -0.053 ns; that
+gap is not yet explained and wants sign-off's own paths on the final layout. The flow on
+``main`` now ends with a hold round after the sizing (``5_10_hold``: the repair constraints, the
+last hold round's 0.065 ns, the hand-off views, the changed nets routed), ahead of fill. Whether
+it is enough for sign-off is not known until the top is signed off on it.
 
 Build from an empty folder
 --------------------------
 
 The layouts above were then built again from an empty build folder on a new machine of the same
-kind, by the flow of ``781b227`` at its default thread counts (partition 6, top 12):
+kind, by the flow of ``46130b9`` at its default thread counts (partition 6, top 12):
 ``make fir-gds fir-views fir-handoff-views``, then ``make top-gds handoff`` with the partition's
 sign-off, the copies' power (``make copy-power``) and the partition's checks beside it.
 
@@ -287,5 +311,4 @@ The round's script and views were tried once on the saved ``5_4_hold.odb`` with 
 extraction, without routing and outside the build's stages (``flow/scripts/eco_round.tcl`` with
 ``MODE_FIR_VIEWS`` at the copied hand-off views, 3 threads): hold before the round +0.124 ns at
 slow and +0.051 ns at fast, the figures that the flow's views give there, and 58 hold buffers
-took it to +0.139 and +0.066 ns. At that stage the clock pins of ``u_fir0`` and ``u_fir1`` still
-had the smaller buffer, so the two view sets agreed; the round has not run on ``5_9_wire``.
+took it to +0.139 and +0.066 ns. The round has not run on ``5_9_wire``.

@@ -184,12 +184,12 @@ top-eco7: top-eco6
 	  env ECO_FROM=5_8_eco ECO_TO=5_9_wire ECO_SPEF=5_8_eco WIRE_ECO_MARGIN=0.1 WIRE_ECO_CAP=0.1 \
 	  WIRE_ECO_BUFFER=sg13g2_buf_4 WIRE_ECO_CLOCK_PIN=clk_core WIRE_ECO_CLOCK_SLEW=0.18 ROUTE_END_ITER=24 $(TOP_OPENROAD) flow/scripts/wire_eco.tcl
 
-# Hold round on the partition's hand-off views: the stages above time the partitions by the flow's
-# views (write_timing_model), and sign-off by the hand-off views, whose clock-to-output and check
-# arcs follow the transition at the clock pin. Once the wire ECO had sized up the tree buffer at
-# the clock pins of u_fir0 and u_fir1, sign-off read hold -0.053 ns at fast. The round repairs hold
-# on these views, both corners with their own latency (the repair constraints), with the last hold
-# round's margin of 0.065 ns, and routes the changed nets.
+# Hold round after the wire ECO: its sizing of the tree buffer at the clock pins of u_fir0 and
+# u_fir1 came after the last hold round and took the flow's hold at fast from that round's
+# 0.065 ns margin to about +0.02 ns in trials, and sign-off read -0.053 ns. The round repairs hold again after it,
+# both corners with their own latency (the repair constraints) and the same margin, and times the
+# partitions by the hand-off views that sign-off reads (their arcs follow the transition at the
+# clock pin; the flow's views have one value). It routes the changed nets.
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff_views
 top-eco8: top-eco7 fir-handoff-views
 	mkdir -p $(TOP_HANDOFF_VIEWS)

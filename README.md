@@ -29,17 +29,18 @@ The partition's layout that the flow on `main` builds is **SIGNOFF PASS** (`sign
 signoff/mode_fir.toml -j 4`, 30 groups, its `record` group finding the 17 figures of
 `runs/signoff.csv` unchanged: setup +0.512 ns, hold +0.058 ns, 45.14 mW), and its scan, layout,
 clock, views, trunk and current-density checks pass, all run on a build from an empty folder
-(`runs/reset_crossings.rst`). **The top of this RTL is not signed off yet.** Its layout is built to
-GDS by the flow on `main`, and two sign-off runs of it have been made. The first failed the
+(`runs/reset_crossings.rst`). **The top of this RTL is not signed off yet.** Its layout was built to
+GDS by the flows of `e50e044` and `46130b9`, and one sign-off run was made on each. The first failed the
 crossings group, on a synchroniser entry that named the first stage of the read side's running
 flag where synthesis keeps the last, and the electrical group, on 0.22 ns of transition at the
 clock pins of `u_fir0` and `u_fir1` against the 0.2 ns of the partition's hand-off views; both are
 mended (`46130b9`), and in the second run every group that had finished passed but `slack`: hold
-at fast came out at -0.053 ns (setup +0.096 ns). The partitions' flow views do not follow the
-transition at the clock pin, the hand-off views that sign-off reads do, so the flow on `main` adds
-a hold round on the hand-off views after its last ECO stage (`5_10_hold`). That layout is being
-built and is not yet signed off; until it is, the top's gate-level runs and own checks on the new
-RTL stand as not run, and release 1.2, built from the RTL before the repair, is the last
+at fast came out at -0.053 ns (setup +0.096 ns). The sizing of that tree buffer came after the flow's last hold round
+and took the flow's own hold at fast to about +0.02 ns; the 0.073 ns between that and sign-off's
+figure is not yet explained (the flow's and the hand-off views of the partition give the same hold
+there). The flow on `main` now adds a hold round after the sizing (`5_10_hold`). That layout is being
+built and is not yet signed off; until it is, the top's own checks on the new RTL stand as not run
+(its gate-level runs passed 24 of 24 in the second run), and release 1.2, built from the RTL before the repair, is the last
 signed-off state of the top.
 
 Release 1.2 is signed off at both levels. On its layouts, which the flow of `06bd73a` builds, the
@@ -116,8 +117,8 @@ are in `runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebui
 ## What is open
 
 - The top's layout of the reset crossing repair is not signed off: its last sign-off run read hold
-  -0.053 ns at fast, and the flow's hold round on the partition's hand-off views that answers it
-  has not yet been run to a layout and a sign-off (`runs/reset_crossings.rst`). Its free placement
+  -0.053 ns at fast, where the flow read about +0.02 ns, and the hold round added after the wire
+  ECO has not yet been run to a layout and a sign-off (`runs/reset_crossings.rst`). Its free placement
   pass stops at an overflow of 0.15, because with the default target it diverged on two of three
   netlists.
 - The top's clock at slow: skew 0.727 ns over its registers against the plan's 0.5, and insertion
