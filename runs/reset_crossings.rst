@@ -248,11 +248,23 @@ partition views and once with the hand-off views that sign-off reads:
      - +0.049 / +0.022 ns
      - +0.128 ns
 
+A second probe sized only the buffer that the wire ECO sizes (``clkbuf_leaf_10_clk_core``) on
+the same database, with the hand-off views, in four sessions: both corners with the repair
+constraints, both corners with the shift constraints, and the fast corner alone with the shift
+and with the func constraints, as sign-off times each mode. Each gave hold at fast +0.049 ns before
+and +0.022 ns after. The register that the port budgets take as the clock's mean arrival changed
+with the sizing and between sessions, but the worst hold did not, so neither the session's
+corners nor the mode's constraints explain the gap either.
+
 The worst endpoint after the sizing is a scan path of the top
 (``u_engine.u_crossbar.gen_partition[0].value[7]`` into the SCD pin of
 ``u_engine.u_mode_table.gen_entry[7].value[3]``). Both view sets give the same figures, so the two
 view sets do not explain the 0.073 ns between the flow's figure of about +0.02 ns and sign-off's -0.053 ns; that
-gap is not yet explained and wants sign-off's own paths on the final layout. The flow on
+gap is not yet explained and wants sign-off's own paths on the final layout. Not probed: the wire
+ECO routes the nets with a non-default rule, the clock trunk among them, again from scratch with
+the changed nets, as every routed round does, and the flow's hold after that routing was read only
+in its final report, whose two-corner session mixes the divided bus clock's latency; the new round
+reads the extraction of the routed ``5_9_wire`` at each corner before it repairs. The flow on
 ``main`` now ends with a hold round after the sizing (``5_10_hold``: the repair constraints, the
 last hold round's 0.065 ns, the hand-off views, the changed nets routed), ahead of fill. Whether
 it is enough for sign-off is not known until the top is signed off on it.
