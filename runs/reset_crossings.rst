@@ -312,12 +312,13 @@ sign-off, the copies' power (``make copy-power``) and the partition's checks bes
    * - ``5_3_eco``, ``5_4_hold``
      - 23:35 to 00:14
      - the same figures as in the table above (88 cells changed; 35 hold buffers, +0.124 / +0.051 ns)
-   * - each later routed ECO round
-     - about 35 minutes
-     - 
+   * - ``5_4_eco``, ``5_5_eco``, ``5_6_slew``
+     - 00:14 to 00:59, to 01:30, to 01:42
+     - the same figures as in the table above (35, 90 and 1 cells; -1.445, -0.448 and -0.076 ns)
 
-Each routed ECO round of the top takes about 35 minutes, so from an empty folder the top reaches
-its last ECO stage about seven hours after the start, and ``make signoff`` takes more than eight.
+The routed ECO rounds of the top take 12 to 45 minutes each, so from an empty folder the top
+reaches its last ECO stage about seven hours after the start, and ``make signoff`` takes more than
+eight.
 
 The round's script and views were tried once on the saved ``5_4_hold.odb`` with the first round's
 extraction, without routing and outside the build's stages (``flow/scripts/eco_round.tcl`` with
