@@ -3171,6 +3171,68 @@ module turmerica_bf_tb;
       acknowledge_irq(32'h1, "second shot");
       wait_source_idle();
       check_shot("second shot right after the first");
+
+      settings_trigger_race();
+    endtask
+
+    // A SHOT_LEN or SHOT_CFG write and a trigger in nearby cycles, sharing members only
+    logic [15:0] race_address;
+    logic [31:0] race_data;
+
+    task automatic race_setting();
+      bus_write(race_address, race_data, 4'b1111, race_response);
+    endtask
+
+    // Either the write is performed first and the shot uses it, or the shot starts first and the write
+    // gets SLVERR and changes nothing
+    task automatic settings_trigger_race();
+      logic [383:0] instants [$];
+      int served;
+      int refused;
+      served = 0;
+      refused = 0;
+      for (int step = 0; step < 16; step++) begin
+        string at;
+        bit length;
+        length = step % 2 == 0;
+        at = $sformatf("trigger %0d cycles into a %s write", step / 2, length ? "SHOT_LEN" : "SHOT_CFG");
+        model.shot_len = 2;
+        model.bin_shift = 0;
+        write_shot_config();
+        write_expect(ADDR_FLAGS, 32'h1F, RESP_OKAY);
+        model.flags = 0;
+        clear_map();
+        if (length) begin
+          race_address = ADDR_SHOT_LEN;
+          race_data = 32'h3;
+        end else begin
+          race_address = ADDR_SHOT_CFG;
+          race_data = model.shot_cfg_word() | 32'h1;
+        end
+        do @(posedge clk_core); while (!bus_phase);
+        race_delay = step / 2;
+        fork
+          race_setting();
+          race_trigger();
+        join
+        if (race_response == RESP_OKAY) begin
+          served++;
+          apply_write(race_address, race_data);
+        end else if (race_response == RESP_SLVERR) begin
+          refused++;
+        end else begin
+          fail($sformatf("%s: the write got %s", at, response_name(race_response)));
+        end
+        instants.delete();
+        for (int n = 0; n < model.shot_len; n++) instants.push_back(random_instant());
+        queue_instants(instants, trigger_time + TRIGGER_GUARD_NS + 25.0, 0.0);
+        wait_shot_done(50_000.0, at);
+        wait_source_idle();
+        check_shot(at, 0, 4);
+        config_check(race_address, at);
+      end
+      note($sformatf("SHOT_LEN and SHOT_CFG against a trigger: %0d served, %0d refused", served, refused));
+      if (served == 0 || refused == 0) fail("bench error: the trigger sweep missed the settings writes");
     endtask
 
     function automatic realtime watchdog_ns(string name);

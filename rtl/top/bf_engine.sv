@@ -39,6 +39,7 @@ module bf_engine (
   input  logic         bist_start,
   output logic         bist_done,
   output logic [1:0]   map_bist_fail,
+  output logic         shot_start,
   output logic         shot_busy,
   output logic [15:0]  shot_count,
   output logic         shot_done,
@@ -70,7 +71,6 @@ module bf_engine (
   logic                crossbar_start;
   logic                release_instant;
   logic                frame_done;
-  logic                shot_start;
   logic [3:0]          shot_bin_shift;
   logic [3:0]          shot_env_shift;
   logic [5:0]          shot_map_shift;

@@ -3,6 +3,8 @@
 // its own registers, the engine's tables and map, or the coefficient memory of partition m / 4.
 // CLEAR and BIST starts take one extra cycle, in which the engine already ignores a trigger, so
 // that a shot started by a trigger on the same edge as the write is seen and the write refused.
+// SHOT_LEN and SHOT_CFG writes are refused in the engine's shot_start cycle as well as during the
+// shot, so a write either lands before the shot takes the settings or changes nothing.
 
 module bf_reg_file (
   input  logic         clk_core,
@@ -20,6 +22,7 @@ module bf_reg_file (
   output logic         ack_error,
   output logic [31:0]  ack_rdata,
 
+  input  logic         shot_start,
   input  logic         shot_busy,
   input  logic [15:0]  shot_count,
   input  logic         shot_done,
@@ -114,6 +117,7 @@ module bf_reg_file (
   logic        in_coef;
   logic        clear_active;
   logic        idle;
+  logic        settings_busy;
   logic        start;
   logic        waiting;
   logic        orphan;
@@ -169,6 +173,9 @@ module bf_reg_file (
 
   assign clear_active = clear_busy || clear_hold;
   assign idle         = !shot_busy && !bist_busy && !clear_active;
+  // The sequencer takes SHOT_LEN and SHOT_CFG at the edge that ends the shot_start cycle, so a
+  // write started in that cycle would land at the same edge, too late for the shot; it is refused.
+  assign settings_busy = shot_busy || shot_start;
 
   // Access rules
   always_comb begin
@@ -192,12 +199,12 @@ module bf_reg_file (
             kind = KIND_REGISTER;
           end
           4'd4: begin
-            if (!req_write || (!shot_busy && req_wdata[15:0] != 16'd0)) begin
+            if (!req_write || (!settings_busy && req_wdata[15:0] != 16'd0)) begin
               kind = KIND_REGISTER;
             end
           end
           4'd5: begin
-            if (!req_write || !shot_busy) begin
+            if (!req_write || !settings_busy) begin
               kind = KIND_REGISTER;
             end
           end

@@ -80,6 +80,7 @@ module turmerica_bf (
   logic         bist_start;
   logic         engine_bist_done;
   logic [1:0]   map_bist_fail;
+  logic         shot_start;
   logic         shot_busy;
   logic [15:0]  shot_count;
   logic         shot_done;
@@ -180,6 +181,7 @@ module turmerica_bf (
     .ack                  (ack),
     .ack_error            (ack_error),
     .ack_rdata            (ack_rdata),
+    .shot_start           (shot_start),
     .shot_busy            (shot_busy),
     .shot_count           (shot_count),
     .shot_done            (shot_done),
@@ -273,6 +275,7 @@ module turmerica_bf (
     .bist_start    (bist_start),
     .bist_done     (engine_bist_done),
     .map_bist_fail (map_bist_fail),
+    .shot_start    (shot_start),
     .shot_busy     (shot_busy),
     .shot_count    (shot_count),
     .shot_done     (shot_done),
