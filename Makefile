@@ -34,7 +34,8 @@ ci:
 	  "flow:fir_flow=make fir-ci" \
 	  "flow:early_fir=signoff run signoff/mode_fir.toml --early build/mode_fir/3_2_scan_chains.odb -j 4 --out build/ci/early_fir" \
 	  "flow:top_synth=make top-synth" \
-	  "flow:early_top=signoff run signoff/turmerica_bf.toml --early build/turmerica_bf/synth/1_synth.v -j 4 --out build/ci/early_top"
+	  "flow:top_synth_eco=make top-synth-eco" \
+	  "flow:early_top=signoff run signoff/turmerica_bf.toml --early build/turmerica_bf/synth_eco/1_synth.v -j 4 --out build/ci/early_top"
 
 # Scan shift simulation on the final netlists (SCAN_ARGS="--netlist FILE" for another netlist or .odb)
 .PHONY: scan-fir scan-top

@@ -446,7 +446,10 @@ updated cell. A ``CTRL.CLEAR`` or ``BIST_CTRL.START`` write whose confirmation m
 the same cycle leaves the order free, but exactly one of them is served: either the clear or BIST
 run starts and the trigger is ignored with ``FLAGS.TRIG_LOST``, or the shot starts and the write
 gets SLVERR. ``SHOT_LEN`` and ``SHOT_CFG`` are read by the engine at the trigger, and the tables
-are only read during a shot, so none of them changes while a shot uses it.
+are only read during a shot, so none of them changes while a shot uses it. A ``SHOT_LEN`` or
+``SHOT_CFG`` write that meets a trigger is either served before the engine reads the register, so
+that the shot uses the new value, or gets SLVERR and changes nothing: the block refuses such a
+write from the ``clk_core`` cycle that follows the trigger.
 
 Register map
 ------------

@@ -7,7 +7,7 @@ fir_views = "build/mode_fir"
 fir_handoff = "build/mode_fir/handoff"
 
 [files]
-synth = "build/turmerica_bf/synth/1_synth.v"
+synth = "build/turmerica_bf/synth_eco/1_synth.v"
 odb = "build/turmerica_bf/6_final.odb"
 gds = "build/turmerica_bf/6_final.gds"
 

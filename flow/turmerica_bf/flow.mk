@@ -12,19 +12,44 @@ TOP_COMMON = flow/scripts/common.tcl flow/turmerica_bf/settings.tcl
 TOP_STAGE := flow/scripts/stage.sh
 TOP_THREADS ?= 12
 TOP_OPENROAD := env DESIGN=turmerica_bf MODE_FIR_VIEWS=$(MODE_FIR_VIEWS) openroad -no_init -threads $(TOP_THREADS) -exit
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/turmerica_bf/config.mk \
-	MODE_FIR_VIEWS=$(MODE_FIR_VIEWS) WORK_HOME=$(TOP_BUILD)/synth RESULTS_DIR=$(TOP_BUILD)/synth \
-	LOG_DIR=$(TOP_BUILD)/synth/logs REPORTS_DIR=$(TOP_BUILD)/synth/reports OBJECTS_DIR=$(TOP_BUILD)/synth/objects
+top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/turmerica_bf/config.mk \
+	MODE_FIR_VIEWS=$(MODE_FIR_VIEWS) WORK_HOME=$(1) RESULTS_DIR=$(1) \
+	LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+TOP_ORFS = $(call top_orfs,$(TOP_BUILD)/synth)
+TOP_ORFS_ECO = $(call top_orfs,$(TOP_BUILD)/synth_eco)
 
-.PHONY: top-synth top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
-	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-final top-gds top-report top-final-report top-clock-report top-image \
+.PHONY: top-synth top-synth-rtl top-base-src top-synth-eco top-eco9 top-libs top-views top-floorplan top-pdn top-global-place top-scan top-place \
+	top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-final top-gds top-report top-final-report top-clock-report top-image \
 	top-clean
 
 # Synthesis
-top-synth:
+# The routed top is laid out from the RTL before the shot settings mend, and the mend is made on
+# the routed layout by an ECO stage (top-eco9). top-base-src copies rtl/ and takes the mend's
+# patch back out of the copy, and top-synth synthesizes that copy, in a folder of its own whose
+# other entries link to this checkout, so that the netlist is the one that the layout's stages were
+# built from. top-synth-eco synthesizes rtl/ as it stands; that netlist is the one that sign-off's
+# equivalence and structure checks compare with the RTL.
+TOP_BASE_SRC := $(TOP_BUILD)/base_src
+TOP_ECO_PATCHES := flow/turmerica_bf/eco/shot_settings.patch
+top-base-src:
+	rm -rf $(TOP_BASE_SRC)
+	mkdir -p $(TOP_BASE_SRC)
+	cp -r rtl $(TOP_BASE_SRC)/rtl
+	for patch in $(TOP_ECO_PATCHES); do patch -R -p1 -s -d $(TOP_BASE_SRC) < $$patch || exit 1; done
+	for entry in Makefile model flow constraints scripts build; do ln -s $(CURDIR)/$$entry $(TOP_BASE_SRC)/$$entry; done
+
+top-synth: top-base-src
+	$(MAKE) --no-print-directory -C $(TOP_BASE_SRC) top-synth-rtl
+
+top-synth-rtl:
 	@$(TOP_STAGE) $(TOP_BUILD)/synth/1_synth.v $(TOP_BUILD)/logs/1_synth.log \
 	  $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_VIEWS)) flow/turmerica_bf/config.mk -- \
 	  $(SHELL) -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) $(TOP_BUILD)/synth/1_2_yosys.v && cp $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v'
+
+top-synth-eco:
+	@$(TOP_STAGE) $(TOP_BUILD)/synth_eco/1_synth.v $(TOP_BUILD)/logs/1_synth_eco.log \
+	  $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_VIEWS)) flow/turmerica_bf/config.mk -- \
+	  $(SHELL) -c '$(TOP_ORFS_ECO) clean_synth && $(TOP_ORFS_ECO) $(TOP_BUILD)/synth_eco/1_2_yosys.v && cp $(TOP_BUILD)/synth_eco/1_2_yosys.v $(TOP_BUILD)/synth_eco/1_synth.v'
 
 # The map SRAM views give A_DOUT a limit of 6.4e-14 pF, which stops repair, so the flow reads
 # copies with the 0.064 pF that their load tables end at.
@@ -210,10 +235,26 @@ top-eco8: top-eco7 fir-handoff-views
 	  ECO_REPAIR=hold ECO_HOLD_MARGIN=0.065 ECO_ROUTE=1 ROUTE_END_ITER=24 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_round.tcl
 
-top-final: top-eco8
+# Shot settings mend on the routed top (see flow/turmerica_bf/settings_eco.tcl): the register
+# file's gates of the mend, with the clock balance at slow and a hold round on the hand-off views.
+# It routes the changed nets and those of the hold round's violation report, whose routing, bound
+# to 24 passes, left two shorts on Metal3, and fails if routing ends with a violation.
+top-eco9: top-eco8
+	@$(TOP_STAGE) $(TOP_BUILD)/5_10_hold.spef $(TOP_BUILD)/logs/5_10_extract.log \
+	  $(TOP_BUILD)/5_10_hold.odb $(TOP_COMMON) flow/scripts/extract.tcl -- \
+	  env EXTRACT_STAGE=5_10_hold $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(TOP_STAGE) $(TOP_BUILD)/5_11_func.odb $(TOP_BUILD)/logs/5_11_func.log \
+	  $(TOP_BUILD)/5_10_hold.odb $(TOP_BUILD)/5_10_hold.spef $(TOP_BUILD)/reports/5_10_hold_drc.rpt $(TOP_SDC) $(TOP_COMMON) \
+	  flow/turmerica_bf/settings_eco.tcl flow/scripts/guides.tcl $(TOP_HANDOFF_VIEWS)/mode_fir.lef \
+	  $(foreach corner,slow typ fast,$(TOP_HANDOFF_VIEWS)/mode_fir_$(corner).lib) -- \
+	  env DESIGN=turmerica_bf MODE_FIR_VIEWS=$(TOP_HANDOFF_VIEWS) ECO_FROM=5_10_hold ECO_TO=5_11_func ECO_SPEF=5_10_hold \
+	  ECO_HOLD_MARGIN=0.065 ECO_DRC_REPORT=5_10_hold_drc.rpt \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/turmerica_bf/settings_eco.tcl
+
+top-final: top-eco9
 	@$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_10_hold.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
-	  env FINAL_FROM=5_10_hold $(TOP_OPENROAD) flow/scripts/final.tcl
+	  $(TOP_BUILD)/5_11_func.odb $(TOP_SDC) $(TOP_COMMON) flow/scripts/final.tcl -- \
+	  env FINAL_FROM=5_11_func $(TOP_OPENROAD) flow/scripts/final.tcl
 
 # Layout
 # The partition enters as its own GDS. KLayout finds the LEFs of a DEF relative to the DEF's
