@@ -156,7 +156,7 @@ foreach net [$block getNets] {
   }
 }
 set unwired 0
-dict for {name -} $reroute {
+dict for {name value} $reroute {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
