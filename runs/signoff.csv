@@ -17,16 +17,16 @@ mode_fir,wire_length_um,1.09518e+06
 turmerica_bf,bench_instant_cycles,256
 turmerica_bf,bench_shot_end_ns,1.68213e+06
 turmerica_bf,bench_shot_start_ns,656310
-turmerica_bf,cell_area_um2,859004
+turmerica_bf,cell_area_um2,820082
 turmerica_bf,core_area_um2,6.45916e+06
 turmerica_bf,die_area_um2,6.59781e+06
-turmerica_bf,excepted_endpoints,2414
-turmerica_bf,exceptions,27
-turmerica_bf,hold_slack_ns,0.054976
+turmerica_bf,excepted_endpoints,2420
+turmerica_bf,exceptions,31
+turmerica_bf,hold_slack_ns,0.066286
 turmerica_bf,max_delays_ns,7.5
 turmerica_bf,period_ns,7.518
-turmerica_bf,power_mw,243.155
-turmerica_bf,setup_slack_ns,0.111985
-turmerica_bf,synth_cells,43636
-turmerica_bf,timed_endpoints,53843
-turmerica_bf,wire_length_um,3.62289e+06
+turmerica_bf,power_mw,218.732
+turmerica_bf,setup_slack_ns,0.080008
+turmerica_bf,synth_cells,43420
+turmerica_bf,timed_endpoints,52338
+turmerica_bf,wire_length_um,3.71467e+06
