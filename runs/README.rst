@@ -417,6 +417,24 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - not run
      - 5,436,901 um2 (design area)
      - power_recovery
+   * - ``mode_fir``, sign-off on the flow of ``9d6ae2f`` from an empty folder
+     - sign-off (SIGNOFF PASS)
+     - +0.512
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 315,493 um2 of cells
+     - shot_settings
+   * - ``turmerica_bf``, reset crossing repair and shot settings mend (``5_11_func``)
+     - sign-off (SIGNOFF PASS)
+     - +0.080
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 820,082 um2 of cells
+     - shot_settings
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

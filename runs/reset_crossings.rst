@@ -324,11 +324,13 @@ The round's script and views were tried once on the saved ``5_4_hold.odb`` with 
 extraction, without routing and outside the build's stages (``flow/scripts/eco_round.tcl`` with
 ``MODE_FIR_VIEWS`` at the copied hand-off views, 3 threads): hold before the round +0.124 ns at
 slow and +0.051 ns at fast, the figures that the flow's views give there, and 58 hold buffers
-took it to +0.139 and +0.066 ns. The round has not run on ``5_9_wire``.
+took it to +0.139 and +0.066 ns. That trial was outside the build's stages; the round on ``5_9_wire`` follows.
 
 The hold round on the routed ``5_9_wire`` (build from an empty folder, ``logs/5_10_hold.log``)
 read before its repair hold -0.053 ns at fast (TNS -0.878 ns) and +0.008 ns at slow, setup
 +0.096 ns at slow: the figure of sign-off's second run, so the gap came from the wire ECO's
 routing, not from the views or the constraints. 13 hold buffers took it to +0.066 ns at fast and
-+0.131 ns at slow (estimated); 11 diodes were added in its routing. The top is not yet signed off
-on that layout.
++0.131 ns at slow (estimated); 11 diodes were added in its routing. The same stage, built again
+with the shot settings mend's stage after it, is part of the layout that is signed off in
+``runs/shot_settings.rst``, where the crossing check, the gate-level runs and the four-state reset
+check pass.
