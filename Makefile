@@ -187,7 +187,9 @@ SIGNOFF_STEPS = env STEPS_LOG=$(SIGNOFF_OUT)/logs scripts/ci_steps.sh
 .PHONY: signoff
 # In two parts: while the top is built, the partition's sign-off and checks run beside it; then
 # the top's sign-off, which reads the partition's report, beside the checks of the top, and last
-# the checks that read the top's sign-off (current density, merged grid, hand-off reports).
+# the checks that read the top's sign-off (current density, merged grid, hand-off reports). The
+# top's build starts with the synthesis of rtl/ as it stands (top-synth-eco), the netlist that the
+# top's sign-off compares with the RTL and the layout; the layout itself is built from top-synth.
 signoff: fir-gds fir-views fir-handoff-views
 	status=0; \
 	$(SIGNOFF_STEPS) \
@@ -198,7 +200,7 @@ signoff: fir-gds fir-views fir-handoff-views
 	  "fir:views_fir=make check-views-fir" \
 	  "fir:trunk_fir=make fir-trunk" \
 	  "fir:current_fir=make current-fir" \
-	  "top:top_build=make top-gds handoff" || status=1; \
+	  "top:top_build=make top-synth-eco top-gds handoff" || status=1; \
 	$(SIGNOFF_STEPS) \
 	  "top:signoff_top=signoff run signoff/turmerica_bf.toml -j 8 --out $(SIGNOFF_OUT)/turmerica_bf" \
 	  "top:current_top=make current-top" \

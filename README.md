@@ -208,7 +208,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | command | does |
 |---|---|
 | `make ci` | the landing checks (what `.ci/run` calls): model tests, lock, both benches, coverage and mutants, the four-state reset check, the build comparison's own test, the view writer's test of earliest arrivals (`tests/views/earliest_arcs.sh`), the partition flow through scan stitching with its checks, early sign-off of both levels, top synthesis |
-| `make signoff` | both levels from their sources to GDS and the hand-off set, `signoff run` of each level and every own check below; the partition's sign-off and checks run beside the top's build |
+| `make signoff` | both levels from their sources to GDS, the top's synthesis of `rtl/` as it stands (`make top-synth-eco`) and the hand-off set, `signoff run` of each level and every own check below; the partition's sign-off and checks run beside the top's build |
 | `make model-test`, `make cases` | reference model self-checks, regenerate `tests/cases` |
 | `make fir-place`, `make fir-eco`, `make fir-final`, `make fir-gds`, `make fir-views` | partition to placement, the routed layout's timing ECO, fill and extraction, GDS, abstract and per-corner Liberty |
 | `make top-base-src`, `make top-synth`, `make top-synth-eco` | the RTL before the shot settings mend (`rtl/` with `flow/turmerica_bf/eco/shot_settings.patch` taken out) in `build/turmerica_bf/base_src`, its synthesis, from which the top's layout is built, and the synthesis of `rtl/` as it stands, which sign-off compares with the RTL and the layout |
@@ -224,7 +224,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `make current-fir`, `make current-top`, `make handoff-reports` | each level's current density on its sign-off currents, and the IR and EM reports of both levels and the merged grid in `build/handoff/reports` |
 | `make top-picture` | the picture of the routed top above, from its GDS |
 | `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
-| `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`) |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`); the top's reads `build/turmerica_bf/synth_eco/1_synth.v` of `make top-synth-eco` beside the layout of `make top-gds` and the partition's views |
 
 The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clone of commit `adc4c87` with an empty `HOME` it passed all 12 steps in 1,148 s at the lowest priority beside the top's build, and on a clone of `52a724c` its 11 steps in 451 s (1,458 s on `ef6ccd0` at the lowest priority beside the top's build). On a clean clone of commit `5310b0c` it passed its 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
 `make signoff` on a fresh clone of commit `5310b0c` (release 1.2) with an empty build folder
