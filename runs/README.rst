@@ -445,6 +445,17 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0
      - 315,493 um2 of cells
      - timing_views_earliest
+   * - both levels, ``make signoff`` from a clean clone of ``b9a22a2`` (the top lane builds the
+       netlist that the top's sign-off reads)
+     - partition: sign-off (SIGNOFF PASS) and every check passes; top: ``size`` PASS and the 12
+       gate-level runs on its synthesized netlist pass, layout at ``5_9_wire`` (not finished)
+     - +0.512 (partition)
+     - 0 (partition)
+     - +0.058 (partition, fast)
+     - not read
+     - 0 (partition sign-off)
+     - 315,493 um2 of cells (partition)
+     - clean_build
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):
 

@@ -259,3 +259,66 @@ line against the run, the README differed from it in these statements, which wer
    * - ``make signoff`` "took 4 h 55 min" (release 1.0's clone)
      - 5 h 45 min, with the partition copies' power (105 min) run beside the top's build
      - this run's times given
+
+``make signoff`` of commit ``b9a22a2`` from a clean checkout
+------------------------------------------------------------
+
+The top's sign-off configuration reads the netlist ``build/turmerica_bf/synth_eco/1_synth.v``
+(the synthesis of ``rtl/`` as it stands, ``make top-synth-eco``) for its ``size``, ``equiv`` and
+``gatesim`` groups. From commit ``b9a22a2`` on, the top lane of ``make signoff`` runs ``make
+top-synth-eco top-gds handoff``, so that netlist is built before the top's layout. ``make
+signoff`` was run on a fresh clone of ``b9a22a2`` with an empty build folder, on the same
+15-core machine, with the flow's default thread counts (partition 6, top 12), from 18:00:41.
+``.ci/run`` ran beside it on another clone of the same commit with an empty ``HOME`` at the
+lowest priority (12 of 12 steps passed, 1,002 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - partition, synthesis to GDS, timing views and hand-off views
+     - 18:00 to 18:37 (detailed routing 18:07 to 18:23)
+     - pass
+   * - top lane (step ``top_build``): ``make top-synth-eco``
+     - 18:37 to 18:39 (about 2 minutes)
+     - ``build/turmerica_bf/synth_eco/1_synth.v`` written
+   * - top lane: ``make top-gds``
+     - from 18:39: floorplan 18:40, placement 18:51, clock tree 18:56, global route 19:04,
+       detailed routing 19:04 to 21:05, ``5_3_eco`` 21:36, ``5_4_hold`` 21:37, ``5_4_eco``
+       22:08, ``5_5_eco`` 22:30, ``5_6_slew`` 22:39, ``5_7_hold`` 23:02, ``5_8_eco`` 23:16,
+       ``5_9_wire`` 23:31
+     - not finished when this record was written: ``5_10_hold``, ``5_11_func``, ``6_final``, the
+       GDS and the hand-off set were still to run
+   * - partition lane: ``signoff run signoff/mode_fir.toml -j 4``, beside the top's build
+     - 18:38 to 19:33 (3,295 s)
+     - **SIGNOFF PASS** ``mode_fir``: 29 groups passed (not applicable: lock, since the clone has
+       no lock folder beside it, and frozen, rebuilt, levels, faults); its ``record`` group found
+       the 17 figures of ``runs/signoff.csv`` unchanged (setup +0.512 ns, hold +0.058 ns,
+       45.137 mW)
+   * - partition lane: ``scan_fir``, ``layout_fir``, ``clock_fir``, ``views_fir``,
+       ``trunk_fir``, ``current_fir``
+     - 19:33 to 19:40
+     - all pass
+
+The three groups of the top that read the netlist were run on the clone's build as soon as
+``synth_eco/1_synth.v`` was written, before the top's layout existed, with ``signoff run
+signoff/turmerica_bf.toml --only size,gatesim -j 2 --out build/so_issue48``
+(``runs/clean_build/top_netlist_groups.txt``):
+
+* ``size``: PASS, 2 of 2 items (every cell type mapped; 34,139 cells against at most 39,000),
+  ``synth_cells`` 43,420, the figure of ``runs/signoff.csv``.
+* ``gatesim``: the 12 runs on the synthesized netlist (``synth/test=...``) pass, each from three
+  random starts and from all ones; the item ``final/build`` ends in error, since the routed netlist did
+  not exist yet. The group is therefore not passed by this run.
+* ``equiv`` compares the routed netlist with this one, so it needs the top's layout: not run,
+  since the layout was not finished.
+
+Not reached when this record was written: the top's final layout, its sign-off (``signoff run
+signoff/turmerica_bf.toml -j 8``, with ``equiv`` and the gate-level runs on the routed netlist),
+the top's own checks and the hand-off reports. This run therefore does not show ``make signoff``
+passing the top's ``size``, ``equiv`` and ``gatesim`` groups as one command; it shows the netlist
+built in the top lane of ``make signoff`` from a clean checkout, and the ``size`` group and the
+gate-level runs on the synthesized netlist passing on it. The step lines of ``make signoff`` up to
+that point are in ``runs/clean_build/make_signoff_steps.txt``.

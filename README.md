@@ -99,6 +99,13 @@ release 1.1 are in `runs/signoff_repair.rst` and those of release 1.0 in
 
 ## What is open
 
+- `make signoff` from a clean checkout of the current flow (commit `b9a22a2`, whose top lane
+  builds the netlist `build/turmerica_bf/synth_eco/1_synth.v` that the top's sign-off reads):
+  the partition's part passed (SIGNOFF PASS, every partition check), and on the clean build's
+  netlist the top's `size` group passes and so do the 12 gate-level runs on the synthesized
+  netlist. The top's layout of that build was still at its ECO stages (`5_9_wire` done) when the
+  record was written, so its sign-off, with `equiv` and the gate-level runs on the routed netlist,
+  and the top's own checks have not run on it (`runs/clean_build.rst`, last section).
 - The top's clock at slow: skew 0.693 ns over its registers against the plan's 0.5, and insertion
   3.349 to 4.042 ns against 4.0 ns (bus_clk 3.609 to 3.761 ns passes); both pass at fast (0.360 ns,
   1.471 to 1.832 ns). The top's own registers spread from 3.349 to 4.009 ns and the partitions'
@@ -226,9 +233,11 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`); the top's reads `build/turmerica_bf/synth_eco/1_synth.v` of `make top-synth-eco` beside the layout of `make top-gds` and the partition's views |
 
-The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clone of commit `adc4c87` with an empty `HOME` it passed all 12 steps in 1,148 s at the lowest priority beside the top's build, and on a clone of `52a724c` its 11 steps in 451 s (1,458 s on `ef6ccd0` at the lowest priority beside the top's build). On a clean clone of commit `5310b0c` it passed its 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
+The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clone of commit `b9a22a2` with an empty `HOME` it passed all 12 steps in 1,002 s at the lowest priority beside the top's build (`adc4c87`: 1,148 s), and on a clone of `52a724c` its 11 steps in 451 s (1,458 s on `ef6ccd0` at the lowest priority beside the top's build). On a clean clone of commit `5310b0c` it passed its 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
 `make signoff` on a fresh clone of commit `5310b0c` (release 1.2) with an empty build folder
 took 5 h 45 min: 48 minutes for the partition, 4 h 03 min for the top's build with the
 partition's sign-off (71 minutes) and the copies' power (105 minutes, run as its own target in the clone)
 beside it, and 54 minutes for the top's sign-off (37 minutes) and the checks after it
-(`runs/clean_build.rst`). It exits 2 on the listed `check-clock-top`.
+(`runs/clean_build.rst`). It exits 2 on the listed `check-clock-top`. On a fresh clone of
+commit `b9a22a2` the partition's part took 37 minutes and the top's synthesis of `rtl/` as it
+stands, which the top lane now builds first, about 2 minutes (`runs/clean_build.rst`, last section).
