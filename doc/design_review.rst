@@ -259,8 +259,9 @@ architecture is reviewed the same way and added here.
        along it.
      - moderate
      - The top's sign-off reads the partition's views with check tables over transition, and the
-       top's views have a third point on the input axis, which brings the half-range error to
-       under 9 ps.
+       top's views have a third point on the input axis, which brought the half-range error to
+       8.6 ps on release 1.2's views; on release 1.4's it reads up to 11.0 ps on four setup
+       figures at typical (listed under What is open in the README).
      - the top's sign-off on the partition's tables (setup into the partitions 214 ps less at
        release 1.1, hold unchanged); ``make check-views-top``, half-range condition
    * - 27
@@ -352,5 +353,6 @@ architecture is reviewed the same way and added here.
      - ``tests/views/earliest_arcs.sh`` on a small block with two such outputs, where the model
        of ``write_timing_model`` alone misses both outputs' earliest arrivals by 0.25 ns;
        ``make check-views-fir`` on the partition's views; the check's script on the top's views
-       of an intermediate routed stage at slow and fast; ``make check-views-top`` on the top's
-       hand-off views of the mended writer not yet run
+       of an intermediate routed stage at slow and fast; ``make check-views-top`` on release
+       1.4's top hand-off views: pass at every corner in both view sets, the two outputs' hold
+       within 1.0 ps of the layout

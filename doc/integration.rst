@@ -199,11 +199,13 @@ wrapper under the layout's own constraints and derates, and compare the worst se
 slack of every port, inputs and outputs, with the layout's. Each port is timed with an ideal edge
 and then with the clock pins and the data inputs each at 0.01 ns or at their
 ``max_transition``, in all four combinations. The limit is 10 ps a figure. On the views of the
-current layouts every figure at these points lies within 2 ps of the layout's, at both levels, in
-both modes and at every corner. Between the points the views interpolate. With both transitions
-at half their limit the partition's views lie within 4 ps of the layout and the block's within
-8.6 ps, since the block's input axis has a point at 0.15 ns between its ends. The check reports
-that condition without judging it.
+current layouts every figure at these points lies within 2.0 ps of the layout's in the partition
+and within 4.7 ps in the block, in both modes and at every corner. Between the points the views
+interpolate. With both transitions at half their limit the partition's views lie within 4.1 ps
+of the layout, and the block's within 9.7 ps but for four setup figures of ``s_axi_rvalid`` and
+``s_axi_bvalid`` in the func/bist views at typical, which lie 10.4 to 11.0 ps from it; the
+block's input axis has a point at 0.15 ns between its ends. The check reports that condition
+without judging it.
 
 Clocks
 ------

@@ -445,16 +445,16 @@ clocks. The record of each run is the ``.rst`` file named in the last column.
      - 0
      - 315,493 um2 of cells
      - timing_views_earliest
-   * - both levels, ``make signoff`` from a clean clone of ``b9a22a2`` (the top lane builds the
-       netlist that the top's sign-off reads)
-     - partition: sign-off (SIGNOFF PASS) and every check passes; top: ``size`` PASS and the 12
-       gate-level runs on its synthesized netlist pass, layout at ``5_9_wire`` (not finished)
-     - +0.512 (partition)
-     - 0 (partition)
-     - +0.058 (partition, fast)
-     - not read
-     - 0 (partition sign-off)
-     - 315,493 um2 of cells (partition)
+   * - both levels, ``make signoff`` from a clean clone of ``b9a22a2`` (release 1.4: the top lane
+       builds the netlist that the top's sign-off reads; views with earliest arrivals)
+     - sign-off (SIGNOFF PASS at both levels); every own check passes but the listed
+       ``check-clock-top``; ``check-views-top`` passes
+     - +0.512 (partition), +0.080 (top)
+     - 0
+     - +0.058 (partition, fast), +0.066 (top, fast)
+     - 0
+     - 0
+     - 315,493 and 820,082 um2 of cells
      - clean_build
 
 Bench and mutants (``signoff run --only lock,design,bench,mutants``, commit ``f8782c2``):

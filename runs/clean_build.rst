@@ -260,17 +260,33 @@ line against the run, the README differed from it in these statements, which wer
      - 5 h 45 min, with the partition copies' power (105 min) run beside the top's build
      - this run's times given
 
-``make signoff`` of commit ``b9a22a2`` from a clean checkout
-------------------------------------------------------------
+``make signoff`` of commit ``b9a22a2`` from a clean checkout (release 1.4)
+--------------------------------------------------------------------------
 
 The top's sign-off configuration reads the netlist ``build/turmerica_bf/synth_eco/1_synth.v``
 (the synthesis of ``rtl/`` as it stands, ``make top-synth-eco``) for its ``size``, ``equiv`` and
 ``gatesim`` groups. From commit ``b9a22a2`` on, the top lane of ``make signoff`` runs ``make
-top-synth-eco top-gds handoff``, so that netlist is built before the top's layout. ``make
-signoff`` was run on a fresh clone of ``b9a22a2`` with an empty build folder, on the same
-15-core machine, with the flow's default thread counts (partition 6, top 12), from 18:00:41.
-``.ci/run`` ran beside it on another clone of the same commit with an empty ``HOME`` at the
-lowest priority (12 of 12 steps passed, 1,002 s).
+top-synth-eco top-gds handoff``, so that netlist is built before the top's layout. The flow of
+``b9a22a2`` differs from release 1.3's (flow of ``9d6ae2f``) in the view writer, which adds each
+output arc's earliest arrival (``runs/timing_views_earliest.rst``), and in that step of ``make
+signoff``; the top's hold round ``5_10_hold`` reads the partition's views of the mended writer,
+so the top's layout of this flow is a layout of its own.
+
+``make signoff`` was run on a fresh clone of ``b9a22a2`` with an empty build folder, on the same
+15-core machine, with the flow's default thread counts (partition 6, top 12). It ran in two
+goes in the same clone and build folder:
+
+* from 18:00:41 until the machine stopped, which ended the run inside the top's stage
+  ``5_10_hold`` (begun at 23:31);
+* ``make signoff`` again from 00:15:16 the next day. Every stage whose inputs had not changed was
+  taken from the first go by its input stamp (the stamp is the content of the stage's inputs and
+  command): the partition from synthesis to its views, and the top from ``synth_eco/1_synth.v``
+  to ``5_9_wire`` (``inputs unchanged`` in the log for each). ``5_10_hold`` ran again from its
+  start. The partition's sign-off and checks ran again, as the target runs them each time.
+
+``.ci/run`` ran beside the first go on another clone of the same commit with an empty ``HOME``
+at the lowest priority (12 of 12 steps passed, 1,002 s). The step lines of both goes are in
+``runs/clean_build/make_signoff_steps.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -284,41 +300,88 @@ lowest priority (12 of 12 steps passed, 1,002 s).
    * - top lane (step ``top_build``): ``make top-synth-eco``
      - 18:37 to 18:39 (about 2 minutes)
      - ``build/turmerica_bf/synth_eco/1_synth.v`` written
-   * - top lane: ``make top-gds``
-     - from 18:39: floorplan 18:40, placement 18:51, clock tree 18:56, global route 19:04,
-       detailed routing 19:04 to 21:05, ``5_3_eco`` 21:36, ``5_4_hold`` 21:37, ``5_4_eco``
-       22:08, ``5_5_eco`` 22:30, ``5_6_slew`` 22:39, ``5_7_hold`` 23:02, ``5_8_eco`` 23:16,
-       ``5_9_wire`` 23:31
-     - not finished when this record was written: ``5_10_hold``, ``5_11_func``, ``6_final``, the
-       GDS and the hand-off set were still to run
-   * - partition lane: ``signoff run signoff/mode_fir.toml -j 4``, beside the top's build
-     - 18:38 to 19:33 (3,295 s)
+   * - top lane: ``make top-gds``, first go
+     - floorplan 18:40, placement 18:51, clock tree 18:56, global route 19:04, detailed routing
+       19:04 to 21:05, ``5_3_eco`` 21:36, ``5_4_hold`` 21:37, ``5_4_eco`` 22:08, ``5_5_eco``
+       22:30, ``5_6_slew`` 22:39, ``5_7_hold`` 23:02, ``5_8_eco`` 23:16, ``5_9_wire`` 23:31
+     - stopped in ``5_10_hold``
+   * - partition lane, first go: ``signoff run signoff/mode_fir.toml -j 4`` and the partition's
+       checks
+     - 18:38 to 19:40 (sign-off 3,295 s)
+     - **SIGNOFF PASS** ``mode_fir`` and every check passes (the same as in the second go)
+   * - top lane, second go: ``5_10_hold``, ``5_11_func``, ``6_final`` and GDS, the six timing
+       views (one run for each corner and mode), abstract, ``make handoff``
+     - 00:15 to 01:01, 01:20, 01:22, views 01:22 to 02:06, hand-off set 02:10 (step 6,932 s)
+     - pass
+   * - partition lane, second go: ``signoff run signoff/mode_fir.toml -j 4``
+     - 00:15 to 01:23 (4,074 s)
      - **SIGNOFF PASS** ``mode_fir``: 29 groups passed (not applicable: lock, since the clone has
        no lock folder beside it, and frozen, rebuilt, levels, faults); its ``record`` group found
        the 17 figures of ``runs/signoff.csv`` unchanged (setup +0.512 ns, hold +0.058 ns,
-       45.137 mW)
-   * - partition lane: ``scan_fir``, ``layout_fir``, ``clock_fir``, ``views_fir``,
+       45.137 mW) (``runs/clean_build/signoff_mode_fir.txt``)
+   * - partition lane, second go: ``scan_fir``, ``layout_fir``, ``clock_fir``, ``views_fir``,
        ``trunk_fir``, ``current_fir``
-     - 19:33 to 19:40
+     - 01:23 to 01:28
      - all pass
+   * - ``signoff run signoff/turmerica_bf.toml -j 8``
+     - 02:10 to 02:42 (1,882 s)
+     - **SIGNOFF PASS** ``turmerica_bf``: 30 groups passed (not applicable: lock, frozen,
+       rebuilt, faults), among them ``size`` (2 of 2: 34,139 cells against at most 39,000),
+       ``equiv`` (6 of 6: 44 outputs, 6,482 registers and 992 macro inputs of the routed netlist
+       proved equal to ``synth_eco/1_synth.v``) and ``gatesim`` (24 of 24: 12 runs on the
+       synthesized netlist and 12 on the routed one, each from three random starts and from all
+       ones); its ``record`` group
+       found the 18 figures of ``runs/signoff.csv`` unchanged: setup +0.080 ns at slow, hold
+       +0.066 ns at fast, 218.73 mW, 820,082 um2 of cells, 3.7147 m of wire, 43,420 synthesized
+       cells (``runs/clean_build/signoff_turmerica_bf.txt``)
+   * - ``flat_timing``
+     - 02:10 to 02:24
+     - pass: setup +0.080 ns at slow, across the partitions' boundary +0.949 ns
+   * - ``views_top`` (``make check-views-top``, both view sets, three corners)
+     - 02:24 to 02:51
+     - **pass**, 0 failures in each of the six runs: func/bist worst 4.0 ps (slow), 4.7 ps
+       (typical), 4.7 ps (fast) over the five judged conditions and 1,329 figures; shift 1.4,
+       1.4 and 1.3 ps over 1,320 figures. ``s_axi_rvalid`` hold, falling, at the ideal edge:
+       layout 0.5328 ns, view 0.5337 ns at slow (release 1.3's views 0.8806 ns); at fast 0.1538
+       and 0.1546 ns (``runs/clean_build/views_top.txt``)
+   * - ``current_top``
+     - to 02:44
+     - pass
+   * - ``clock_top`` (``make check-clock-top``)
+     - 02:51 to 02:53
+     - **fail**, as listed in signoff/pending: ``core_clk`` skew 0.693 ns at slow (limit 0.5),
+       insertion 3.349 to 4.042 ns (limit 4.0); at fast 0.360 ns and 1.471 to 1.832 ns pass
+       (``runs/clean_build/clock_top.txt``). Release 1.3's layout read the same figures.
+   * - ``layout_top``, ``trunk_top``, ``tm2_top``, ``scan_top``, ``four_state``, ``power_window``
+     - 02:53 to 02:57
+     - all pass (utilization 40.1% at the floorplan, 49.0% final; 13 of 13 chains; 0 TopMetal2
+       edge pairs under 5 um)
+   * - ``grid_merged`` (``make check-grid-merged``, with ``make copy-power`` first)
+     - 02:44 to 03:57 (4,398 s)
+     - pass: each partition copy's own power from ``make copy-power`` (``u_fir0`` to ``u_fir3``
+       44.38, 44.37, 44.43 and 44.36 mW, the top 38.18 mW, 215.72 mW in all); worst 0.468 of the
+       current limit (a Metal1 strap of the top); static drop at 1.25 times peak 0.84% (VDD,
+       ``u_fir2``) and 0.79% (VSS)
+   * - ``handoff_reports``
+     - 03:57
+     - pass: the IR and EM reports of both levels and the merged grid in ``build/handoff/reports``
 
-The three groups of the top that read the netlist were run on the clone's build as soon as
-``synth_eco/1_synth.v`` was written, before the top's layout existed, with ``signoff run
-signoff/turmerica_bf.toml --only size,gatesim -j 2 --out build/so_issue48``
-(``runs/clean_build/top_netlist_groups.txt``):
+The second go ran from 00:15:16 to 03:57:23 (3 h 42 min) and ended with ``ci: 12 passed, 1
+failed`` in its second part: every step passed except ``clock_top``, the listed miss, so
+``make`` returned 2. The hand-off set has both levels' GDS, abstract, netlists, SPEF and Liberty
+of each corner and mode; the top's six Liberty files in it are byte for byte those that
+``views_top`` checked, and the slow func/bist view carries 110 earliest-arrival groups.
 
-* ``size``: PASS, 2 of 2 items (every cell type mapped; 34,139 cells against at most 39,000),
-  ``synth_cells`` 43,420, the figure of ``runs/signoff.csv``.
-* ``gatesim``: the 12 runs on the synthesized netlist (``synth/test=...``) pass, each from three
-  random starts and from all ones; the item ``final/build`` ends in error, since the routed netlist did
-  not exist yet. The group is therefore not passed by this run.
-* ``equiv`` compares the routed netlist with this one, so it needs the top's layout: not run,
-  since the layout was not finished.
+The top's layout of this flow gives release 1.3's figures: each of the 18 recorded figures of the
+top's sign-off is equal to six digits, the own checks read the same figures (clock, flat timing,
+utilization), and ``make top-picture`` on this GDS drew ``runs/turmerica_bf_final.png`` byte for
+byte. The databases were not compared byte for byte with release 1.3's build, which is not kept.
+So the top's hold round on the partition's new views made the same repairs; what changed is the
+top's own hand-off views, whose output arcs now carry their earliest arrival.
 
-Not reached when this record was written: the top's final layout, its sign-off (``signoff run
-signoff/turmerica_bf.toml -j 8``, with ``equiv`` and the gate-level runs on the routed netlist),
-the top's own checks and the hand-off reports. This run therefore does not show ``make signoff``
-passing the top's ``size``, ``equiv`` and ``gatesim`` groups as one command; it shows the netlist
-built in the top lane of ``make signoff`` from a clean checkout, and the ``size`` group and the
-gate-level runs on the synthesized netlist passing on it. The step lines of ``make signoff`` up to
-that point are in ``runs/clean_build/make_signoff_steps.txt``.
+In the first go, on its ``synth_eco/1_synth.v`` and before the top's layout existed, the top's
+netlist groups were run on their own with ``signoff run signoff/turmerica_bf.toml --only
+size,gatesim -j 2 --out build/so_issue48`` (``runs/clean_build/top_netlist_groups.txt``):
+``size`` passed and the 12 runs on the synthesized netlist passed; the item ``final/build``
+ended in error, as the routed netlist did not exist yet. The whole sign-off above passes both
+groups.

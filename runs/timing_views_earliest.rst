@@ -90,9 +90,9 @@ on them (``5_10_hold``) and the stages after it take them in. The partition's si
    * - top, synthesis to ``5_6_slew``
      - 22:58 to 03:19
      - the stages of release 1.3's flow; detailed routing took 2 h here (26 minutes in release
-       1.3's build), with the partition's sign-off and ``make copy-power`` beside it. The stages
-       from ``5_7_hold`` on, sign-off and the own checks of the top had not finished when this
-       record was written.
+       1.3's build), with the partition's sign-off and ``make copy-power`` beside it. This build
+       went no further than ``5_6_slew``; the top's layout of this flow was built to the end by
+       ``make signoff`` from a clean clone (below).
 
 The mended writer on the top
 ----------------------------
@@ -128,11 +128,49 @@ behind two launching registers:
 The unjudged middle condition read 7.1 ps (slow), 8.5 ps (fast) and 7.1 ps (shift), within
 10 ps. The writer took 9 to 15 minutes a view at 3 threads, beside the top's build.
 
-What is open
-------------
+The top's signed-off layout and its views
+-----------------------------------------
 
-The top's layout of this flow (its hold round ``5_10_hold`` reads the partition's views of the
-mended writer), its sign-off, its hand-off views at all three corners and both modes with
-``make check-views-top``, and its own checks were not finished, so the last signed-off top layout
-and the last checked hand-off views of the top are release 1.3's (``0a397f3``), whose check fails
-as listed. The partition of this flow is signed off (above).
+The top's layout of this flow, whose hold round ``5_10_hold`` reads the partition's views of the
+mended writer, was built by ``make signoff`` on a fresh clone of ``b9a22a2`` with an empty build
+folder, which also signed off both levels and ran every own check (``runs/clean_build.rst``, last
+section). ``make check-views-top`` on its hand-off views, each corner written in a run of its own,
+passes with its 10 ps at every corner in both view sets (``runs/clean_build/views_top.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View set, corner
+     - Worst of the 5 judged conditions (middle, not judged)
+     - ``s_axi_rvalid`` hold, falling, ideal edge: layout, view
+     - ``s_axi_bvalid`` hold, falling, ideal edge: layout, view
+   * - func/bist, slow
+     - 4.0 ps over 1,329 figures (8.4 ps)
+     - 0.5328, 0.5337 ns (release 1.3's view: 0.8806 ns)
+     - 0.6332, 0.6339 ns (release 1.3's view: 0.8974 ns)
+   * - func/bist, typical
+     - 4.7 ps (11.0 ps)
+     - 0.2885, 0.2895 ns
+     - 0.3444, 0.3454 ns
+   * - func/bist, fast
+     - 4.7 ps (9.7 ps)
+     - 0.1538, 0.1546 ns
+     - 0.1835, 0.1843 ns
+   * - shift, slow
+     - 1.4 ps over 1,320 figures (7.5 ps)
+     - 0.5329, 0.5337 ns
+     - 0.6332, 0.6340 ns
+   * - shift, typical
+     - 1.4 ps (9.4 ps)
+     - 0.2885, 0.2895 ns
+     - 0.3444, 0.3454 ns
+   * - shift, fast
+     - 1.3 ps (7.8 ps)
+     - 0.1538, 0.1546 ns
+     - 0.1835, 0.1843 ns
+
+At slow the layout's four hold figures at these ports (both transitions) are those of release
+1.3's layout to the tenth of a picosecond, and the 18 recorded figures of the top's sign-off are
+release 1.3's (``runs/clean_build.rst``); the databases were not compared byte for byte. The middle condition, halfway along the clock and input transition ranges,
+is reported and not judged; in the func/bist views at typical it reads 10.4 to 11.0 ps on the
+setup figures of ``s_axi_rvalid`` and ``s_axi_bvalid`` (4 of 1,329 figures).

@@ -29,23 +29,28 @@ passes 16 of 16 runs (its settings sweep serves 10 writes and refuses 6; the RTL
 fails 1 of 16), coverage and mutants meet their bars (27 of 30 and 18 of 20), and the four-state
 reset check passes.
 
-Both levels of this RTL are **SIGNOFF PASS** on the layouts that the flow of `9d6ae2f` builds,
-each by `signoff run` on a build from an empty folder (`runs/shot_settings.rst`): the partition
-`mode_fir` with 30 groups, its `record` group finding the 17 figures of `runs/signoff.csv`
-unchanged (setup +0.512 ns, hold +0.058 ns, 45.14 mW), and the top `turmerica_bf` with 30 groups
-by `signoff run --record` (setup +0.080 ns at slow, hold +0.066 ns at fast, 218.73 mW, LVS clean,
-DRC 0, the crossings 9 of 9 and the gate-level runs 24 of 24 on the routed netlist). This is
-release 1.3, commit `0a397f3`. The top's layout is built from the RTL before the shot settings
-mend through the stages of the reset crossing repair, and the mend is made on the routed
-database by the ECO stage `5_11_func`, which also evens the top's clock at slow; sign-off compares
-the layout with the mended RTL. The four-state reset check passes, and every own check passes on
-these layouts except two of the top's: its clock at slow, skew 0.693 ns against the plan's 0.5 and
-insertion up to 4.042 ns against 4.0, listed in signoff/pending (release 1.2 read 0.727 and
-4.322 ns), and its timing views, which give `s_axi_rvalid` and `s_axi_bvalid` up to 0.348 ns more
-hold slack than the layout (see What is open; the view writer is mended since, in commit `adc4c87`,
-and the top's layout and views of that flow are not finished). The top's
-power at full taps, 218.73 mW, meets the power recovery target of 10% below release 1.2's
-243.16 mW (218.84 mW). `signoff run --release` was not run, since those items stay open.
+Both levels of this RTL are **SIGNOFF PASS** on the layouts that `make signoff` of commit
+`b9a22a2` builds from a clean checkout (`runs/clean_build.rst`, last section; the `lock` group
+is not applicable in a clone, which has no lock folder beside it): the partition `mode_fir` with
+29 groups, its `record` group finding the 17 figures of `runs/signoff.csv`
+unchanged (setup +0.512 ns, hold +0.058 ns, 45.14 mW), and the top `turmerica_bf` with 30 groups,
+its `record` group finding the 18 figures unchanged (setup +0.080 ns at slow, hold +0.066 ns at
+fast, 218.73 mW), LVS clean, DRC 0, the crossings 9 of 9, `equiv` 6 of 6 against the synthesis of
+`rtl/` as it stands, and the gate-level runs 24 of 24 on that netlist and the routed one. This is
+release 1.4. The top's layout is built from the RTL before the shot settings mend through the
+stages of the reset crossing repair, and the mend is made on the routed database by the ECO stage
+`5_11_func`, which also evens the top's clock at slow; sign-off compares the layout with the
+mended RTL. Release 1.4's flow differs from release 1.3's in the view writer, which adds each
+output arc's earliest arrival (commit `adc4c87`, `runs/timing_views_earliest.rst`), and in the top
+lane of `make signoff`, which builds that synthesis first (`b9a22a2`). Its top layout runs every
+stage of release 1.3's flow and gives release 1.3's sign-off figures; its hand-off views pass
+`make check-views-top` at every corner in both view sets, where release 1.3's gave `s_axi_rvalid`
+and `s_axi_bvalid` up to 0.348 ns more hold slack than the layout. The four-state reset check
+passes, and every own check passes except one of the top's: its clock at slow, skew 0.693 ns
+against the plan's 0.5 and insertion up to 4.042 ns against 4.0, listed in signoff/pending (the
+same figures as release 1.3's layout; release 1.2 read 0.727 and 4.322 ns). The top's power at
+full taps, 218.73 mW, meets the power recovery target of 10% below release 1.2's 243.16 mW
+(218.84 mW). `signoff run --release` was not run, since that item stays open.
 
 Release 1.2 (`5310b0c`), the last signed-off state before, was built from the RTL before both
 repairs by the flow of `06bd73a` on the same 3,144.96 x 2,097.90 um outline (`runs/signoff_area.rst`,
@@ -54,7 +59,8 @@ with the partition of release 1.1 (49.38 mW). Release 1.3 keeps its outline, flo
 hand-off set, with the partition of the power recovery flow (clock trees of smaller buffers,
 mirroring in a stage of its own, the map's and the sector weight table's fences;
 `runs/power_recovery.rst`), the reset crossing repair (`runs/reset_crossings.rst`) and the shot
-settings mend. The figures in the table below are release 1.3's unless a row says otherwise.
+settings mend; release 1.4 is release 1.3 with the mended view writer. The figures in the table
+below are release 1.4's unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,10 +69,10 @@ settings mend. The figures in the table below are release 1.3's unless a row say
 | gate-level runs | pass from random starts | 24 of 24 at each level, on the routed netlists | `signoff` group `gatesim` |
 | coverage | 90% of lines and branches | partition 99.0% / 98.5%, top 99.7% / 99.6% | `signoff` group `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | `signoff` group `mutants`, `runs/mutants.rst` |
-| partition size | LANES 4 to 6 | LANES = 6, 22,158 cells in the final netlist, 315,493 um2 | `signoff` (`runs/shot_settings/signoff_mode_fir.txt`) |
+| partition size | LANES 4 to 6 | LANES = 6, 22,158 cells in the final netlist, 315,493 um2 | `signoff` (`runs/clean_build/signoff_mode_fir.txt`) |
 | partition utilization | 53% | 53.3% at the floorplan, 56.1% final | `make check-layout-fir` |
 | partition setup, slow | slack >= 0 | +0.512 ns | `signoff` group `slack` |
-| partition hold | slack >= 0 | +0.058 ns at fast, +0.130 ns at typical | `signoff` group `slack` |
+| partition hold | slack >= 0 | +0.058 ns at fast, +0.129 ns at typical | `signoff` group `slack` |
 | partition DRC, LVS, antennas | no violation | 0, clean, 0 | `signoff` groups `drc`, `lvs`, `antenna` |
 | partition static IR drop | 0.5% | 0.103% at 45.1 mW (peak: the workload at full taps) | `signoff` group `ir` |
 | partition current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.209 of the limit (a Metal1 strap); the report names the worst strap and via on every layer for each rail | `make current-fir` |
@@ -77,7 +83,7 @@ settings mend. The figures in the table below are release 1.3's unless a row say
 | top hold | slack >= 0 | +0.066 ns at fast, +0.115 ns at typical, +0.132 ns at slow | `signoff` group `slack` |
 | top electrical | Liberty limits | pass (28 of 28) | `signoff` group `electrical` |
 | top clocks | built tree, slew, port skew | pass (30 of 30) | `signoff` group `clocks` |
-| top LVS, DRC | clean | LVS clean; DRC clean (1,010 s) | `signoff` groups `lvs`, `drc` |
+| top LVS, DRC | clean | LVS clean; DRC clean | `signoff` groups `lvs`, `drc` |
 | top static IR drop | 1.1% | 0.639% at 218.7 mW (peak: the workload at full taps, partitions at 45.1 mW each) | `signoff` group `ir`, `build/handoff/reports/turmerica_bf_ir.rpt` |
 | top current density | 60% of the LEF's limit at 1.25 times the current | pass, worst judged 0.493 of the limit (a Metal1 strap of VDD) | `make current-top` |
 | current density and IR, merged grid | 60% of the LEF's limit at 1.25 times the current, 2% drop of both levels | pass with each partition copy's own power at full taps (215.7 mW in all): worst 0.468 of the limit (a Metal1 strap of the top); drop 0.84% (VDD) and 0.79% (VSS) at 1.25 times peak, worst in `u_fir2` | `make check-grid-merged` |
@@ -86,50 +92,31 @@ settings mend. The figures in the table below are release 1.3's unless a row say
 | top floorplan | keep-out, utilization, pin sides, layers | pass, 40.1% against 40% (49.0% final); keep-out 756.0 x 347.8 um, 3.98% of the die, centre 34.0% in | `make check-layout-top` |
 | top scan | every chain shifts | 13 of 13 on the final netlist | `make scan-top` |
 | flat timing | both levels together | pass: setup +0.080 ns at slow, hold +0.059 ns at fast (inside a partition, +0.058 ns alone; the top alone +0.066 ns); across the partitions' boundary +0.949 ns setup at slow, +0.108 ns hold at fast | `make flat-timing` |
-| timing views | Liberty against the layout, 10 ps a port, at the ideal edge and at both ends of each pin's `max_transition` | partition: pass at every corner, within 2.3 ps (within 2.0 ps from the writer of `adc4c87`, `runs/timing_views_earliest.rst`); top (release 1.3's views, writer before `adc4c87`): **fail**, `s_axi_rvalid` and `s_axi_bvalid` hold in the views up to 0.348 ns (slow), 0.198 ns (typical) and 0.112 ns (fast) above the layout's in func/bist, 0.035 ns in shift; every other figure within 10 ps | `make check-views-fir`, `make check-views-top`, `runs/shot_settings.rst` |
+| timing views | Liberty against the layout, 10 ps a port, at the ideal edge and at both ends of each pin's `max_transition` | pass at both levels, at every corner in both view sets: partition within 2.0 ps; top within 4.7 ps in func/bist and 1.4 ps in shift, `s_axi_rvalid` hold at slow 0.5328 ns in the layout and 0.5337 ns in the view (release 1.3's view: 0.8806 ns) | `make check-views-fir`, `make check-views-top`, `runs/clean_build/views_top.txt` |
 | TopMetal2 spacing | TM2.bR | pass in the top's GDS, partitions included (0 edge pairs under 5 um) | `scripts/tm2_spacing.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals | `runs/shot_settings.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the outline goals, in `make signoff` from a clean checkout of `b9a22a2` | `runs/clean_build.rst` |
 
-Figures are from the sign-off runs and own checks of release 1.3, on the layouts that the flow of
-commit `9d6ae2f` builds, built from an empty folder (`runs/shot_settings.rst`, sign-off output in
-`runs/shot_settings/`). Rows that name another record give release 1.2's figures, on the layouts
-of the flow of `06bd73a` (`runs/signoff_area.rst`, `runs/power_recovery.rst`). The figures of
-release 1.1 are in `runs/signoff_repair.rst` and those of release 1.0 in
-`runs/signoff_rebuild.rst`.
+Figures are from the sign-off runs and own checks of release 1.4 in `make signoff` of commit
+`b9a22a2` from a clean checkout (`runs/clean_build.rst`, last section; excerpts in
+`runs/clean_build/`). Release 1.3's runs on the layouts of the flow of `9d6ae2f`
+(`runs/shot_settings.rst`) gave the same figure in every row but the timing views. Rows that
+name another record give release 1.2's figures, on the layouts of the flow of `06bd73a`
+(`runs/signoff_area.rst`, `runs/power_recovery.rst`). The figures of release 1.1 are in
+`runs/signoff_repair.rst` and those of release 1.0 in `runs/signoff_rebuild.rst`.
 
 ## What is open
 
-- `make signoff` from a clean checkout of the current flow (commit `b9a22a2`, whose top lane
-  builds the netlist `build/turmerica_bf/synth_eco/1_synth.v` that the top's sign-off reads):
-  the partition's part passed (SIGNOFF PASS, every partition check), and on the clean build's
-  netlist the top's `size` group passes and so do the 12 gate-level runs on the synthesized
-  netlist. The top's layout of that build was still at its ECO stages (`5_9_wire` done) when the
-  record was written, so its sign-off, with `equiv` and the gate-level runs on the routed netlist,
-  and the top's own checks have not run on it (`runs/clean_build.rst`, last section).
 - The top's clock at slow: skew 0.693 ns over its registers against the plan's 0.5, and insertion
   3.349 to 4.042 ns against 4.0 ns (bus_clk 3.609 to 3.761 ns passes); both pass at fast (0.360 ns,
   1.471 to 1.832 ns). The top's own registers spread from 3.349 to 4.009 ns and the partitions'
   copies from 3.364 ns (`u_fir3`) to 4.042 ns (`u_fir2`), each copy over 0.251 ns. The
   reset crossing repair's layout read 0.910 ns before the clock balance of `5_11_func`, release
-  1.2 0.727 ns; signoff/pending gives the figures. The timing is signed off with these latencies.
+  1.2 0.727 ns; release 1.4's layout reads the same figures as release 1.3's. signoff/pending
+  gives the figures. The timing is signed off with these latencies.
 - The top's layout carries the shot settings mend as an ECO (`5_11_func`) on a layout built from
   the RTL before it, so `make top-synth` synthesizes a copy of the RTL with the mend's patch taken
   out; a new layout from the RTL as it stands has not been built. The free placement pass stops at
   an overflow of 0.15, because with the default target it diverged on two of three netlists.
-- The top's hand-off views (`make check-views-top`): in release 1.3's func/bist views of every
-  corner `s_axi_rvalid` and `s_axi_bvalid` have more hold slack than in the layout, by up to
-  0.348 ns at slow (layout 0.533 ns, view 0.881 ns), 0.198 ns at typical and 0.112 ns at fast,
-  and by up to 0.035 ns in the shift views; every other figure is within 10 ps. The cause:
-  `write_timing_model` writes each output arc from the latest arrival only, and since the reset
-  crossing repair each of these outputs has two launching registers with paths of different
-  length. The view writer now adds each output's earliest arrival (commit `adc4c87`,
-  `runs/timing_views_earliest.rst`); the partition's views from it pass `make check-views-fir`
-  within 2.0 ps, and the partition signs off on them. On the top's routed database of an
-  intermediate stage (`5_4_eco`) of that flow, its views pass the check's script at slow and fast
-  (func/bist) and at slow (shift), within 2.8 ps, `s_axi_rvalid` within 0.9 ps. The top's final
-  layout of that flow, its sign-off, its hand-off views and their check at every corner are not
-  finished, so the last checked top views and the last signed-off top layout are release 1.3's
-  (`0a397f3`), on which the check fails as above.
 - The views' earliest arrivals stand as extra timing groups of one output transition each,
   marked `min_delay_flag`. OpenSTA, which does not read that flag, keeps such a group as an arc of
   its own and takes the worst of parallel arcs (`tests/views/earliest_arcs.sh`); a Liberty reader
@@ -145,8 +132,13 @@ release 1.1 are in `runs/signoff_repair.rst` and those of release 1.0 in
 - The sign-off configuration takes one partition view per corner, so the top's sign-off times its shift mode
   through the partition's func/bist views; the flat timing check times shift with the partitions'
   netlists. The top's layout was built on the partition's flow views, whose checks lack the
-  partition's own 5% variation. The top's views now have three points on the input axis; the
-  check on them reads within 8.6 ps halfway along both ranges (18 ps with two points).
+  partition's own 5% variation. The views' check judges the ideal edge and both ends of the clock
+  and input transition ranges, and reports the point halfway along both without judging it. On
+  release 1.4's top views that point reads up to 11.0 ps, on 4 of 1,329 setup figures of
+  `s_axi_rvalid` and `s_axi_bvalid` in the func/bist views at typical (within 9.7 ps at the other
+  corners and in the shift views; the partition's views within 4.1 ps;
+  `runs/timing_views_earliest.rst`). Release 1.2's top views read within 8.6 ps there
+  (`runs/signoff_area.rst`).
 - The merged grid solves the typical corner's static drop only. Each partition copy's power comes
   from `make copy-power`, the top's workload test on the partition's final netlist, which takes
   over an hour and which `make check-grid-merged` runs first.
@@ -170,7 +162,8 @@ byte with another build.
   map's and the sector weight table's logic, and its layouts read 45.14 mW (partition) and
   218.73 mW (top) at full taps, against release 1.2's 49.38 and 243.16 mW; the target of 10% below
   243.16 mW is met by 0.11 mW. No further recovery has been tried.
-- `signoff run --release` has not been run at either level, since the items above stay open.
+- `signoff run --release` has not been run at either level, since the top's clock at slow stays
+  open.
 
 ## Releases
 
@@ -184,6 +177,7 @@ holds. Check one out with `git checkout COMMIT`.
 | 1.1 | `7fbf57abf389ab8f1cea37bd1e353faf0093243a` | 1.0 with the repair per corner in the top's flow: the partition byte for byte that of 1.0; the top with 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, setup +0.064 ns (118 ps less) and hold +0.047 ns (13 ps more); the top's skew at slow (0.773 ns) listed | `runs/signoff_repair.rst` (flow of `cd18dac6ae618228ceb8d96fec365ae93b60d879`) | `runs/clean_build.rst`, last section: the build targets of `make signoff` on a clone of `0a332fbee7b4708dd2873df919fde3c21abf5dbd` fast-forwarded to `f4497e5`, layouts byte for byte those signed off; its sign-off steps were not run there |
 | 1.2 | `5310b0c317f53629ec124a093151d5d4a1995b3f` | 1.1's partition byte for byte; the top on the 3,144.96 x 2,097.90 um outline (3.1% less die area), setup +0.112 ns and hold +0.055 ns in every mode; hand-off views with tables over input and clock transition and a shift-mode set at both levels; each partition copy's own power in the merged grid; the top's clock skew (0.727 ns) and insertion (up to 4.322 ns) at slow listed | `runs/signoff_area.rst` (flow of `06bd73a3a202e3f47f8930d7bdd7f3b4da1892d7`) | `runs/clean_build.rst`, last section: `make signoff` of this commit from a fresh clone, SIGNOFF PASS at both levels, every layout from the routed stage on and the hand-off set byte for byte those signed off; only the listed `check-clock-top` failed |
 | 1.3 | `0a397f36344e27cec86397a0a8959b13c7022116` | the reset crossing repair and the shot settings mend; the partition of the power recovery flow (45.14 mW); the top on release 1.2's outline with the mend made by the ECO stage `5_11_func`, setup +0.080 ns, hold +0.066 ns, 218.73 mW; the top's skew (0.693 ns) and insertion (up to 4.042 ns) at slow and its views' hold on `s_axi_rvalid` and `s_axi_bvalid` listed | `runs/shot_settings.rst` (flow of `9d6ae2f`, built from an empty folder) | not made: the build of the sign-off record is from an empty build folder in a checkout, not from a fresh clone |
+| 1.4 | the commit that adds this row | release 1.3 with the view writer that adds each output arc's earliest arrival (`adc4c87`) and `make signoff` building the top's synthesis of `rtl/` as it stands (`b9a22a2`); both levels signed off with release 1.3's figures (setup +0.080 ns, hold +0.066 ns, 218.73 mW at the top); `make check-views-top` passes at every corner in both view sets; the top's skew (0.693 ns) and insertion (up to 4.042 ns) at slow listed. The commits after `b9a22a2` up to it change only the README, `doc/`, `runs/` and `signoff/pending` | `runs/clean_build.rst`, last section (flow of `b9a22a2`) | the same: `make signoff` of `b9a22a2` from a fresh clone with an empty build folder, in two goes in the same folder across a stop of the machine |
 
 Earlier versions of this file named the releases by the tags `rtl-freeze`, `v1.0` and `v1.1`,
 which are not in the repository as it is handed over. The commits above replace them.
@@ -239,5 +233,9 @@ took 5 h 45 min: 48 minutes for the partition, 4 h 03 min for the top's build wi
 partition's sign-off (71 minutes) and the copies' power (105 minutes, run as its own target in the clone)
 beside it, and 54 minutes for the top's sign-off (37 minutes) and the checks after it
 (`runs/clean_build.rst`). It exits 2 on the listed `check-clock-top`. On a fresh clone of
-commit `b9a22a2` the partition's part took 37 minutes and the top's synthesis of `rtl/` as it
-stands, which the top lane now builds first, about 2 minutes (`runs/clean_build.rst`, last section).
+commit `b9a22a2` (release 1.4) the partition's part took 37 minutes, the top's synthesis of
+`rtl/` as it stands about 2 minutes, and the top's layout reached `5_9_wire` in 4 h 52 min
+before a stop of the machine ended the run; `make signoff` again in the same folder took every
+unchanged stage from the first go and ran the rest, the partition's sign-off and checks, the
+top's sign-off and every check in 3 h 42 min, and also exited 2 on the listed
+`check-clock-top` only (`runs/clean_build.rst`, last section).
