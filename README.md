@@ -37,10 +37,10 @@ unchanged (setup +0.512 ns, hold +0.058 ns, 45.14 mW), and the top `turmerica_bf
 its `record` group finding the 18 figures unchanged (setup +0.080 ns at slow, hold +0.066 ns at
 fast, 218.73 mW), LVS clean, DRC 0, the crossings 9 of 9, `equiv` 6 of 6 against the synthesis of
 `rtl/` as it stands, and the gate-level runs 24 of 24 on that netlist and the routed one. This is
-release 1.4. The top's layout is built from the RTL before the shot settings mend through the
-stages of the reset crossing repair, and the mend is made on the routed database by the ECO stage
-`5_11_func`, which also evens the top's clock at slow; sign-off compares the layout with the
-mended RTL. Release 1.4's flow differs from release 1.3's in the view writer, which adds each
+release 1.4, commit `b45ebc7`. The top's layout is built from the RTL before the shot settings
+mend through the stages of the reset crossing repair, and the mend is made on the routed database
+by the ECO stage `5_11_func`, which also evens the top's clock at slow; sign-off compares the
+layout with the mended RTL. Release 1.4's flow differs from release 1.3's in the view writer, which adds each
 output arc's earliest arrival (commit `adc4c87`, `runs/timing_views_earliest.rst`), and in the top
 lane of `make signoff`, which builds that synthesis first (`b9a22a2`). Its top layout runs every
 stage of release 1.3's flow and gives release 1.3's sign-off figures; its hand-off views pass
@@ -177,7 +177,7 @@ holds. Check one out with `git checkout COMMIT`.
 | 1.1 | `7fbf57abf389ab8f1cea37bd1e353faf0093243a` | 1.0 with the repair per corner in the top's flow: the partition byte for byte that of 1.0; the top with 513 fewer hold buffers, 7,169 um2 less cell area and 0.12 mW less power, setup +0.064 ns (118 ps less) and hold +0.047 ns (13 ps more); the top's skew at slow (0.773 ns) listed | `runs/signoff_repair.rst` (flow of `cd18dac6ae618228ceb8d96fec365ae93b60d879`) | `runs/clean_build.rst`, last section: the build targets of `make signoff` on a clone of `0a332fbee7b4708dd2873df919fde3c21abf5dbd` fast-forwarded to `f4497e5`, layouts byte for byte those signed off; its sign-off steps were not run there |
 | 1.2 | `5310b0c317f53629ec124a093151d5d4a1995b3f` | 1.1's partition byte for byte; the top on the 3,144.96 x 2,097.90 um outline (3.1% less die area), setup +0.112 ns and hold +0.055 ns in every mode; hand-off views with tables over input and clock transition and a shift-mode set at both levels; each partition copy's own power in the merged grid; the top's clock skew (0.727 ns) and insertion (up to 4.322 ns) at slow listed | `runs/signoff_area.rst` (flow of `06bd73a3a202e3f47f8930d7bdd7f3b4da1892d7`) | `runs/clean_build.rst`, last section: `make signoff` of this commit from a fresh clone, SIGNOFF PASS at both levels, every layout from the routed stage on and the hand-off set byte for byte those signed off; only the listed `check-clock-top` failed |
 | 1.3 | `0a397f36344e27cec86397a0a8959b13c7022116` | the reset crossing repair and the shot settings mend; the partition of the power recovery flow (45.14 mW); the top on release 1.2's outline with the mend made by the ECO stage `5_11_func`, setup +0.080 ns, hold +0.066 ns, 218.73 mW; the top's skew (0.693 ns) and insertion (up to 4.042 ns) at slow and its views' hold on `s_axi_rvalid` and `s_axi_bvalid` listed | `runs/shot_settings.rst` (flow of `9d6ae2f`, built from an empty folder) | not made: the build of the sign-off record is from an empty build folder in a checkout, not from a fresh clone |
-| 1.4 | the commit that adds this row | release 1.3 with the view writer that adds each output arc's earliest arrival (`adc4c87`) and `make signoff` building the top's synthesis of `rtl/` as it stands (`b9a22a2`); both levels signed off with release 1.3's figures (setup +0.080 ns, hold +0.066 ns, 218.73 mW at the top); `make check-views-top` passes at every corner in both view sets; the top's skew (0.693 ns) and insertion (up to 4.042 ns) at slow listed. The commits after `b9a22a2` up to it change only the README, `doc/`, `runs/` and `signoff/pending` | `runs/clean_build.rst`, last section (flow of `b9a22a2`) | the same: `make signoff` of `b9a22a2` from a fresh clone with an empty build folder, in two goes in the same folder across a stop of the machine |
+| 1.4 | `b45ebc723ddb956e42cf7035de5f0b5876a12d39` | release 1.3 with the view writer that adds each output arc's earliest arrival (`adc4c87`) and `make signoff` building the top's synthesis of `rtl/` as it stands (`b9a22a2`); both levels signed off with release 1.3's figures (setup +0.080 ns, hold +0.066 ns, 218.73 mW at the top); `make check-views-top` passes at every corner in both view sets; the top's skew (0.693 ns) and insertion (up to 4.042 ns) at slow listed. The commits after `b9a22a2` up to it change only the README, `doc/`, `runs/` and `signoff/pending` | `runs/clean_build.rst`, last section (flow of `b9a22a2`) | the same: `make signoff` of `b9a22a2` from a fresh clone with an empty build folder, in two goes in the same folder across a stop of the machine |
 
 Earlier versions of this file named the releases by the tags `rtl-freeze`, `v1.0` and `v1.1`,
 which are not in the repository as it is handed over. The commits above replace them.
