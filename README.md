@@ -227,7 +227,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest. The kit is read fro
 | `scripts/compare_builds.py REF NEW` | two build folders of `make signoff` compared: every stage database, netlist, DEF, LEF, Liberty view and GDS (dates left out) of both levels, the hand-off set and each step's verdict (`tests/compare/compare_builds.sh` tests it) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`mode_fir`, then `turmerica_bf`); the top's reads `build/turmerica_bf/synth_eco/1_synth.v` of `make top-synth-eco` beside the layout of `make top-gds` and the partition's views |
 
-The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clone of commit `b9a22a2` with an empty `HOME` it passed all 12 steps in 1,002 s at the lowest priority beside the top's build (`adc4c87`: 1,148 s), and on a clone of `52a724c` its 11 steps in 451 s (1,458 s on `ef6ccd0` at the lowest priority beside the top's build). On a clean clone of commit `5310b0c` it passed its 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
+The test command is `bash .ci/run`. Its steps run in three lanes side by side; on a clone of commit `ef4d088` with an empty `HOME` it passed all 12 steps in 626 s on an otherwise idle machine; on a clone of commit `b9a22a2` with an empty `HOME` it passed all 12 steps in 1,002 s at the lowest priority beside the top's build (`adc4c87`: 1,148 s), and on a clone of `52a724c` its 11 steps in 451 s (1,458 s on `ef6ccd0` at the lowest priority beside the top's build). On a clean clone of commit `5310b0c` it passed its 10 steps in 771 s (13 minutes; 20 minutes on `ceedc5b` beside a build at normal priority, `runs/ci_time.rst`).
 `make signoff` on a fresh clone of commit `5310b0c` (release 1.2) with an empty build folder
 took 5 h 45 min: 48 minutes for the partition, 4 h 03 min for the top's build with the
 partition's sign-off (71 minutes) and the copies' power (105 minutes, run as its own target in the clone)
